@@ -1,0 +1,169 @@
+Galley-MSD interfaces
+=====================
+
+The top ``msd_top`` and the tile ``msd_tile`` are hardened separately. All times
+are against the mean clock arrival at the registers.
+
+Top ports
+---------
+
+==================  ===  =====  ==============  ====================================
+port                dir  width  edge            meaning
+==================  ===  =====  ==============  ====================================
+``core_clk``        in   1      west            core clock, 1,176 ps
+``core_rst_n``      in   1      west            core reset, active low, asynchronous
+``smp_valid``       in   1      west            a beat is offered
+``smp_ready``       out  1      west            the beat is taken at this edge
+``smp_data``        in   128    west            16 samples, lane 0 (bits 7:0) earliest
+``dec_valid``       out  1      south           decision beat valid, never stalled
+``dec_data``        out  32     south           16 decisions, lane 0 (bits 1:0) earliest
+``ring_clk``        in   1      south, west     ring clock, 10 ns, asynchronous
+``ring_rst_n``      in   1      south, west     ring reset, active low, asynchronous
+``ring_in_valid``   in   1      south, west     byte from the previous station
+``ring_in_data``    in   8      south, west
+``ring_out_valid``  out  1      south, west     byte to the next station
+``ring_out_data``   out  8      south, west
+``ring_id``         in   5      south, west     station number, a static strap
+``scan_en``         in   1      south, west     scan shift enable
+``scan_in``         in   17     south, west     chains 0 to 16
+``scan_out``        out  17     south, west
+==================  ===  =====  ==============  ====================================
+
+A beat transfers when ``smp_valid`` and ``smp_ready`` are high at a ``core_clk``
+edge. ``smp_valid`` may drop and rise at any edge, and ``smp_data`` is read only
+in a transfer. ``smp_ready`` may drop at any edge, and is low while the core is
+in reset. ``dec_valid`` is low in reset. Decision k of the stream (from 0 after
+the core reset) is for stream sample k+32. ``ring_out_valid`` is low while the
+ring is in reset.
+
+Budgets: ``smp_*`` 470 ps outside (inputs and outputs), ``dec_*`` 590 ps, ``ring_*``
+5 ns, every port 5 ns in shift mode. Minimum delays are 0.
+
+Tile ports
+----------
+
+=================  ===  =====  ================================================
+port               dir  width  meaning
+=================  ===  =====  ================================================
+``core_clk``       in   1      clock
+``core_rst_n``     in   1      synchronous reset from the top's synchronizer
+``smp_valid``      in   1      a sample this cycle
+``smp_first``      in   1      the sample is sample 0 of a block
+``smp_data``       in   8      the sample, signed
+``tap_load``       in   1      write the next taps
+``tap_h0``         in   10     next tap h0, signed
+``tap_h1``         in   10     next tap h1, signed
+``cfg_t0``         in   8      target main level, signed
+``cfg_t1``         in   8      target post level, signed
+``cfg_bm_shift``   in   3      branch metric shift
+``dec_valid``      out  1      a decision this cycle
+``dec_data``       out  2      the decided symbol, 0 to 3
+``dec_last``       out  1      the block's last decision (sample 543)
+``grad_valid``     out  1      the block's gradient, one cycle
+``grad_h0``        out  26     G0, signed
+``grad_h1``        out  26     G1, signed
+``scan_en``        in   1      scan shift enable, also the clock gates' test enable
+``scan_in``        in   1      chain input
+``scan_out``       out  1      chain output
+=================  ===  =====  ================================================
+
+The tile's inputs go straight into flops and its outputs come straight from
+flops. Inputs have 750 ps outside and outputs 800 ps. ``cfg_*`` are read only in
+the cycle of ``smp_first``, and ``tap_h0`` and ``tap_h1`` only with ``tap_load``.
+
+Registers
+---------
+
+The registers are 32 bits wide on 8-bit addresses. Unlisted addresses read 0
+and ignore writes. Reserved bits read 0.
+
+========  ==============  ====  ==========  ========================================
+address   name            type  default     fields
+========  ==============  ====  ==========  ========================================
+0x00      ID              RO    0x4D534401  design and version
+0x04      CTRL            RW    0x00000001  0 enable, 1 LMS freeze
+0x08      TAP_INIT        RW    0x00000100  9:0 h0, 25:16 h1 (signed)
+0x0C      TARGET          RW    0x00020820  7:0 t0, 15:8 t1 (signed), 18:16 BM shift
+0x10      MU              RW    0x00000010  4:0 LMS step, 0 to 25 (larger reads 25)
+0x14      BLOCKS          RO    0           15:0 blocks started, 31:16 CFG_BLOCK
+0x18      TAPS            RO    0x00000100  9:0 h0, 25:16 h1 of the last started block
+0x1C      SAT_COUNT       RO    0           15:0 tap updates that clipped
+========  ==============  ====  ==========  ========================================
+
+The defaults give t0 = 32, t1 = 8 and a shift of 2, so a reset design with
+h0 = 1.0 decides a clean channel without any write. Counters wrap at 16 bits and
+clear with the core reset. The RO status reads the core's last report, which is
+at most a few microseconds old.
+
+Ring frames
+-----------
+
+=====  ===========================================
+byte   contents
+=====  ===========================================
+0      station number (bits 4:0, bits 7:5 zero)
+1      command: 0x01 read, 0x02 write; bit 7 set by the station that answers
+2      register address
+3..6   data bits 7:0, 15:8, 23:16, 31:24
+=====  ===========================================
+
+A frame is seven consecutive valid bytes with at least one idle cycle before and
+after. Every byte leaves ``ring_out_*`` two ``ring_clk`` cycles after it enters.
+``ring_out_data`` is meaningful only with ``ring_out_valid``. A fragment is never
+written to a register, but one that starts like a frame for this station is
+answered in place as far as it runs.
+
+Where requests meet
+-------------------
+
+==============================================  ==================================================
+case                                            outcome
+==============================================  ==================================================
+word 32j+i (i < 4), two copies                  both written in one beat: block j at offset i,
+                                                block j-1 at offset 32+i
+feeder read and splitter write on one SRAM      never meet: the splitter leaves that bus cycle
+                                                empty, from the read schedule it was sent
+splitter write into a slot still being read     never: ``smp_ready`` stays low until the slot's
+                                                old block is read out
+reorder read and collector write on one bank    the read wins, the write waits a cycle
+two tiles' words for one bank in one cycle      the lower tile number is written first
+ring write and the core's copy                  the ring side resends the whole set; the core
+                                                takes it at its next block start decision,
+                                                whole, so no block sees a mix
+configuration change and a block start          the block gets the copy current at its start
+                                                decision; CFG_BLOCK names the first block
+                                                with the new copy; which block it is is free
+tap write (``tap_load``) and ``smp_first`` in one  active taps take the old next taps; the write
+cycle at a tile                                 lands in the next-taps register
+two gradients at the LMS in one cycle           cannot happen (starts 8 cycles apart, equal
+                                                paths); each tile's gradient has its own
+                                                holding register, taken in block order
+ring frame and a register read of a status      the frame reads the last report taken
+report arriving in the same cycle
+ring write and a core-side status report        independent registers, order free
+core reset and a ring write in flight           the write lands in the ring registers and is
+                                                sent with the full set after the core reset
+==============================================  ==================================================
+
+Internal interface between the ring domain and the core
+-------------------------------------------------------
+
+``control_regs`` gives the core, in the core domain:
+
+=================  =====  ============================================
+signal             width  meaning
+=================  =====  ============================================
+``cfg_valid``      1      a full set has arrived since the core reset
+``cfg_enable``     1      CTRL bit 0
+``cfg_freeze``     1      CTRL bit 1
+``cfg_tap_h0``     10     TAP_INIT h0
+``cfg_tap_h1``     10     TAP_INIT h1
+``cfg_t0``         8      TARGET t0
+``cfg_t1``         8      TARGET t1
+``cfg_bm_shift``   3      TARGET shift
+``cfg_mu``         5      MU, clipped to 25
+=================  =====  ============================================
+
+and takes from the core ``st_blocks`` (16), ``st_cfg_block`` (16), ``st_tap_h0``
+(10), ``st_tap_h1`` (10) and ``st_sat_count`` (16). The set changes only at the
+cycle the handshake delivers it, whole.

@@ -1,0 +1,449 @@
+Galley-MSD implementation plan
+==============================
+
+Galley-MSD is the M-algorithm sequence detector of a 400G coherent DSP. It takes
+the dispersion equalizer's output as real PAM4 tributaries (the in-phase and
+quadrature rails of 16-QAM), cuts the stream into overlapping blocks and decides
+each block in one of sixteen identical tiles. Each tile whitens the noise with a
+two-tap filter, keeps the best four of sixteen candidate paths every symbol and
+returns the block's decisions and its LMS gradient. The top level holds the
+overlap buffers, the decision reorder buffer, the tap update and a register ring
+station. The design closes in ASAP7 at 850 MHz (1,176 ps) at SS, 0.63 V, 100 C.
+
+This page is the specification. The ports and registers are tabled in
+``interface.rst``, and the review's findings in ``design_review.rst``.
+
+Levels, clocks and modes
+------------------------
+
+============  ==========  ======================================================
+level         top module  contents
+============  ==========  ======================================================
+``msd_tile``  msd_tile    filter, branch metrics, survivor select, history,
+                          decisions, LMS gradient (16 copies, all R0)
+``msd_top``   msd_top     ``u_tile_0`` to ``u_tile_15``, 20 SRAMs, top logic
+============  ==========  ======================================================
+
+``NUM_TILES`` (12 to 16) on ``msd_top`` sets the number of tiles and of overlap
+SRAMs. The decision rules below hold for any value in that range.
+
+=============  ============  =============  ==========  ========================
+clock          port          ``func``       ``shift``   contents
+=============  ============  =============  ==========  ========================
+``core_clk``   ``core_clk``  1,176 ps       10 ns       datapath, tiles, SRAMs
+``ring_clk``   ``ring_clk``  10 ns, async   10 ns       ring station, registers
+=============  ============  =============  ==========  ========================
+
+In ``shift`` mode ``scan_en`` is 1. Uncertainty is 30 ps for setup and 8 ps for
+hold in both modes, and cells and nets carry 5% OCV derates.
+
+Number formats
+--------------
+
+Every format and rounding below is exact, and the Python model in ``model/``
+follows it bit for bit.
+
+==================  =========================  =================================
+quantity            format                     rule
+==================  =========================  =================================
+sample y            8-bit signed               as received, lane 0 the earliest
+tap h0, h1          10-bit signed, 8 fraction  h = 256 is a gain of 1.0
+filter output z     8-bit signed               sat8((h0*y[n] + h1*y[n-1] + 128) >> 8)
+PAM4 symbol a       2-bit, 0 to 3              level L(a) = 2a - 3
+target t0, t1       8-bit signed               ref(p, a) = sat8(t0*L(a) + t1*L(p))
+branch metric       8-bit unsigned             sat255(rnd((z - ref)^2, shift))
+BM shift            3 bits, 0 to 7
+path metric         12-bit, modulo 4096        sums wrap, compares are modulo
+gradient G0, G1     26-bit signed              sums over the block, no wrap
+LMS step mu         5 bits, 0 to 25            T = sat10(T - rnd(G, mu))
+==================  =========================  =================================
+
+``>>`` is an arithmetic shift (floor). ``rnd(x, k)`` rounds half up: it is x for
+k = 0 and ``(x + 2^(k-1)) >> k`` otherwise. ``sat8`` clips to -128..127,
+``sat10`` to -512..511 and ``sat255`` to 0..255. Products and sums are formed at
+full width before any rounding, so no intermediate wraps.
+
+Block arithmetic
+----------------
+
+The input is cut into words of 16 samples, one beat of ``smp_data``. Words and
+blocks are counted from 0 after the core reset ends. Block b holds words 32b to
+32b+35, that is 576 samples, numbered 0 to 575 within the block. Samples 0 to 31
+and 544 to 575 are overlap, and samples 32 to 543 are decided. A word 32j+i with
+i < 4 is therefore word i of block j and word 32+i of block j-1. Block b decides
+stream samples 512b+32 to 512b+543, so decisions cover the stream from sample 32
+on, without gaps and in order. A block can only be decided once its trailing
+overlap has arrived, so the last 64 samples before an input pause wait for more
+input.
+
+Block b runs on tile ``b mod NUM_TILES``, reads from that tile's overlap SRAM and
+writes its decisions to reorder bank ``(b mod NUM_TILES) mod 4``.
+
+Tile
+----
+
+The tile takes one sample a cycle from its feeder. ``smp_valid`` is high for the
+576 samples of a block on consecutive cycles, and ``smp_first`` marks sample 0.
+Between blocks ``smp_valid`` may be low for any number of cycles, including none.
+Every tile input passes one register, so the tile's rules below hold at that
+register. The latency is fixed: d[32] leaves on ``dec_valid`` at the 72nd edge
+after the edge that takes ``smp_first``, and ``grad_valid`` is high at the 11th
+edge after the edge that takes sample 575. ``dec_data`` is meaningful only with
+``dec_valid``, and ``grad_h0`` and ``grad_h1`` only with ``grad_valid``.
+
+Block registers
+~~~~~~~~~~~~~~~
+
+``tap_load`` writes ``tap_h0`` and ``tap_h1`` into the next-taps register. In the
+cycle that the tile takes ``smp_first``, the active taps take the next taps, and
+the block registers take ``cfg_t0``, ``cfg_t1`` and ``cfg_bm_shift``. The whole
+block then runs on these values. If ``tap_load`` and ``smp_first`` come in the
+same cycle, the active taps take the next taps as they were before the write,
+and the write lands in the next-taps register for the following block. The top
+never does this (see the tap write rule), but the tile's behaviour is defined.
+
+Whitening filter
+~~~~~~~~~~~~~~~~
+
+z[n] = sat8((h0*y[n] + h1*y[n-1] + 128) >> 8), with y[-1] = 0 at every block's
+sample 0, so no sample of the previous block leaks in. The filter has two
+pipeline stages.
+
+References and branch metrics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sixteen references ref(p, a) = sat8(t0*L(a) + t1*L(p)) are formed from the
+block registers and held for the block. p is the previous symbol, a the current
+one. For every z the tile forms the full matrix
+
+  BM(p, a) = sat255(rnd((z - ref(p, a))^2, shift))
+
+with 9-bit differences and pipelined squarers. The same ref(p, a) serves the
+branch metrics and the gradient.
+
+Survivor select
+~~~~~~~~~~~~~~~
+
+The loop holds, for each of four slots s = 0..3, a path metric PM[s] (12 bits),
+a history H[s] of 32 symbols and a branch-metric row R[s][a] = BM(p_s, a) for
+the sample it takes next, where p_s, the newest symbol of H[s], is the slot's
+previous symbol. Processing sample n:
+
+1. Candidate c = 4s + a, for s and a in 0..3, has the sum
+   S[c] = PM[s] + R[s][a] modulo 4096.
+2. Candidate c beats candidate d when S[c] - S[d], taken modulo 4096 as a 12-bit
+   signed number, is negative, or when it is zero and c < d.
+3. rank(c) is the number of candidates that beat c. The ranks are a permutation
+   of 0..15, and candidate c with rank(c) < 4 goes to slot rank(c).
+4. Slot j, taking candidate c = 4s + a, gets PM = S[c], H = H[s] shifted by one
+   with a as the newest symbol (the oldest drops out), and R = BM(a, .) of
+   sample n+1.
+
+At sample 0 of a block the loop starts from PM = {0, 256, 256, 256} for slots
+0 to 3, H = 0 (every symbol 0) and R[s] = BM(0, .) of sample 0 for every slot.
+Only slot 0's four extensions can then win the first step, so the four slots
+hold four different paths from the first symbol on. With a common start of
+equal metrics every slot would offer the same four sums and the tile would
+follow a single path.
+
+The survivors span at most 256 after the first step and at most 255 from then
+on, because slot 0's four extensions are within one branch metric of the best
+sum. Candidates therefore span at most 511, well inside the 2,047 that a 12-bit
+modulo compare resolves, so the compare is exact.
+
+The loop has no state other than these registers: 48 of path metric, 256 of
+history and 128 of branch-metric rows, 432 in all. The oldest symbol of slots 1
+to 3 is shifted out unread, so synthesis keeps 426 of them. It closes in one cycle with no timing
+exception and no retiming. Sample 575 of a block is never processed, because
+the next block's start replaces that update, and no decision depends on it.
+
+Decisions
+~~~~~~~~~
+
+After processing sample n the decision d[n-31] is slot 0's oldest symbol. The
+tile sends d[32] to d[543] (the decided samples, after processing samples 63 to
+574) on ``dec_valid`` and ``dec_data``, one a cycle, with ``dec_last`` on d[543].
+d[31] is formed the same way but is not sent.
+
+Gradient
+~~~~~~~~
+
+For n = 32 to 543 the gradient stage forms e[n] = z[n] - ref(d[n-1], d[n]) (9
+bits) and the sums
+
+  G0 = sum of e[n]*y[n],    G1 = sum of e[n]*y[n-1]
+
+with the block's own z, y and references. A product reaches 255*128 in
+magnitude and 512 of them fit 26 signed bits, so the accumulators and the
+ports are 26 bits and never wrap. The stage runs about 38 cycles behind the
+filter, so it keeps its own copy of the sixteen references, taken with the
+block's first term, and a following block's new references cannot reach it.
+``grad_valid`` pulses once per block, after the term n = 543, with G0 on
+``grad_h0`` and G1 on ``grad_h1``.
+
+Clock gating and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` is the top's synchronized reset and is taken synchronously. It
+clears every valid bit, the block counter and the gradient stage's state, and
+the tile accepts no sample and no tap write while it is low. Samples that follow
+no ``smp_first`` are never decided, and a block cut short by a reset gives no
+``dec_last`` and no gradient. The loop, the delay lines and the banks have no
+reset. Because the banks' gates open in reset, the next taps are undefined after
+a reset, so the first block after it needs its ``tap_load`` before its
+``smp_first``. The top always writes a block's taps before its start. The
+pipeline's clock gate opens while any stage holds a valid sample, and the
+banks' gates (active and next taps, block registers, references, accumulators)
+open only for their loads. Every gate's enable is ORed with the reset, so the
+flops behind it see the reset, and its test enable is ``scan_en``.
+
+Top level
+---------
+
+Input and overlap buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat transfers when ``smp_valid`` and ``smp_ready`` are both high at a core
+clock edge. The splitter registers each beat, counts words and writes each word
+into the overlap SRAM slot of its block, and for i < 4 also into the slot of
+block j-1, both in one beat.
+
+Each ``fakeram_256x128`` holds two slots of 36 words: block b goes to SRAM
+``b mod NUM_TILES``, slot ``(b div NUM_TILES) mod 2``, at address 128*slot +
+offset. The splitter may start to write block b only once block b-2*NUM_TILES
+has been read out of that slot in full; until then ``smp_ready`` is low.
+
+The write bus carries the word, its offset in the new block j and a write enable
+per SRAM out to the feeders in pipeline stages of equal depth. A feeder forms
+its address from its own write slot bit and the offset: at offset i for block j,
+and at 32+i when it holds block j-1. One bus address for both copies would put
+one of them in the wrong place (review R1).
+
+The SRAM port is single, so a feeder read and a write can meet. A read is never
+moved. Every block start, from idle as well as in steady traffic, is decided at
+least 16 cycles before its first read, and the scheduler sends each start to
+the splitter with that notice. The splitter then knows every read cycle of every
+SRAM ahead, and leaves empty each write-bus cycle whose write would reach an
+SRAM in a cycle that the SRAM is read (review case 4 of the second review). A
+stall after the word has left the splitter would be too late on the pipelined
+bus. A 36-word burst meets 2 or 3 reads of its own SRAM, and the 4 shared words
+meet at most one read of the previous block's SRAM, so a block costs 32 beats
+plus 2 to 4 empty cycles.
+
+Feeders
+~~~~~~~
+
+A feeder reads one word every 16 cycles, starting at the block's start, into a
+128-bit register and sends the 16 samples lane 0 first. ``rd_out`` is valid only
+in the cycle after a read, and the feeder registers it then. A feeder starts
+block b right after sample 575 of block b-NUM_TILES when the start was decided in
+time, so the tile sees its blocks back to back.
+
+Block scheduler
+~~~~~~~~~~~~~~~
+
+Block b starts when all of these hold:
+
+- a full configuration has arrived since the core reset ended, and its enable
+  bit is 1;
+- block b-1 has started, at least 8 cycles earlier;
+- its 36 words are in the SRAM;
+- tile b mod NUM_TILES has no block, or will take the last sample of its
+  current block b-NUM_TILES within the notice;
+- its taps T(b-K) have been written to the tile;
+- its reorder slot is free.
+
+The decision is made when the feeder reads the last word of block b-NUM_TILES,
+which is 16 cycles ahead of the block's end, so with the other conditions met
+block b starts exactly 576 cycles after block b-NUM_TILES and the pipeline
+between region S and a far feeder costs no cycle (review R2). From idle the same
+16-cycle notice applies. Starts at least 8 cycles apart, and gradient paths from
+every tile to the LMS of equal depth, keep two gradients from reaching the LMS
+in the same cycle or out of order (second review, case 3). Steady starts are 36
+cycles apart, so throughput is unchanged.
+
+Tap write rule. The scheduler writes T(b-K) into tile b mod NUM_TILES's next-taps
+register only after that tile has taken ``smp_first`` of its current block
+b-NUM_TILES, which is a fixed number of cycles after that block's start, counted
+by the scheduler. A long input pause therefore cannot overwrite taps that are
+still waiting (review R4). The write is a one-cycle pulse on that tile's
+``tap_load`` with the shared ``tap_h0`` and ``tap_h1``, and it closes in one cycle
+with no exception (review R13).
+
+LMS tap update
+~~~~~~~~~~~~~~
+
+The LMS takes the gradients in block order and forms
+
+  T(b) = sat10(T(b-1) - rnd(G(b), mu)), for each tap separately,
+
+with T(j) = TAP_INIT for j < 0. With the freeze bit set for block b, T(b) =
+T(b-1). Block b runs on T(b-K) with K = 18, which is more than NUM_TILES + 1, so
+T(b-K) is ready before block b can start. In steady state T(b-18) is ready 648
+cycles after block b-18 started, against 576 plus the tile's latency, so no
+block waits for it. The versions wait in a table of 32 entries, so an update
+never waits for a block start. A tile's gradient is held in a register of its
+own until the LMS takes it, so gradients are applied in block order however
+they arrive. mu and the freeze bit are those of block b's configuration. Because
+every result depends only on block numbers, decisions stay bit-exact against
+the model with adaptation on. An update whose result clips counts in the status
+register SAT_COUNT.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+A collector per tile packs 32 decisions into a 64-bit word, the first in bits 1:0,
+and queues it for bank (tile mod 4). Each ``fakeram_256x64`` serves up to four
+tiles with four block slots of 16 words each: block b goes to slot
+(b div NUM_TILES) mod 4 of its tile. The output reads the current block's bank
+once every two cycles and sends each word as two beats of 16 decisions, lane 0
+the earliest. Reads win over writes, and the collector holds its word for the
+next free cycle. A block is read out only once its last word is written, so
+``dec_valid`` never drops inside a block's 32 beats. It drops for about 4 cycles
+between blocks in steady traffic. A reorder slot is free again once its block
+has been read out.
+
+Configuration, status and ring
+------------------------------
+
+The configuration registers live in the ring domain. They reach the core through
+a four-phase request and acknowledge handshake that carries the whole set
+(qualified crossing). The ring side sends the set after any register write and
+after either reset ends. The core keeps one copy, and the scheduler hands a
+block the copy that is current when it decides the block's start, so no block
+sees a mix. Which block first uses a change is free. The core reports it in
+CFG_BLOCK, the number of the first block that started on the current copy.
+
+Status (blocks started, first block of the current configuration, the taps of
+the last started block and SAT_COUNT) returns to the ring domain through a
+second handshake of the same kind and is refreshed continuously.
+
+TAP_INIT is T(j) for j < 0. The core takes it with the first full set after a
+core reset, and a later change takes effect at the next core reset.
+
+The ring carries bytes with a valid bit. A frame is exactly seven consecutive
+valid bytes (station, command, address, data bits 7:0, 15:8, 23:16, 31:24), with
+at least one idle cycle before and after it. The station forwards every byte
+with a latency of two ring clock cycles. A frame whose station byte equals
+``ring_id`` and whose command is read (0x01) or write (0x02) is answered in place:
+the station sets bit 7 of the command byte, and for a read replaces the four data
+bytes with the register. A write takes effect only after its seventh byte is
+followed by an idle cycle. A run of valid bytes longer or shorter than seven is
+a fragment and is never written to a register. The station answers in place
+before it knows a run's length, so a fragment that begins like a read or write
+for this station leaves with bit 7 of its command set, and a read fragment with
+its data bytes replaced as far as it runs. After its reset a station acts only
+on frames that follow an idle cycle that it has seen, so a reset in mid-frame
+cannot misalign it (second review, case 5). A frame that starts at the first
+ring clock edge after the reset ends is a fragment to it.
+
+A read latches all 32 bits of the register as data byte 0 leaves. A write
+commits when the cycle after its seventh byte is idle, and the register changes
+two ring clock edges after that byte enters. Every committed write sends the
+full set to the core, and writes during a transfer are sent together by one
+more transfer. MU takes bits 4:0 and stores a value above 25 as 25. After a ring
+reset the status registers read their defaults until the core's first report
+arrives. The core's copy holds the register defaults during and after a core
+reset, with ``cfg_valid`` low, until the resent set arrives.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each goes through a
+two-flop synchronizer in its own domain, on both edges, and a second one in the
+other domain. The logic and the port gating take the synchronized reset alike,
+so ``smp_ready`` and ``ring_out_valid`` fall at a clock edge of their own domain,
+never in the setup window of the neighbour's flops, and no port accepts a
+transfer while the logic behind it is in reset (review R6, second review case 2).
+
+- Core reset alone. The core's logic, the tiles and the core ends of both
+  handshakes return to idle. Word and block counts restart at 0 and blocks in
+  flight are lost. The ring domain keeps its registers, sees the core reset
+  through its synchronizer, and sends the full set again when it ends. No block
+  starts before that set has arrived (review R5).
+- Ring reset alone. The ring registers return to their defaults and the ring
+  ends of both handshakes to idle. The core keeps running on its copy, and when
+  the ring reset ends the defaults are sent and taken at a block boundary.
+- Minimum length. Either reset must stay low for at least 80 ns, 8 ``ring_clk``
+  cycles or 68 ``core_clk`` cycles. The far domain needs 3 cycles of its own
+  clock to see the reset, and its handshake end needs another 2 to return to
+  idle. 80 ns covers both with margin at the ring clock.
+
+Both clocks run during reset.
+
+Seen at the ports, with edges counted strictly after the pin changes:
+
+- ``smp_ready`` is low at every ``core_clk`` edge from the third after
+  ``core_rst_n`` falls to the third after it rises, because it is the ready
+  register ANDed with the synchronized reset. Beats taken at the first two
+  edges are lost with the reset. The first beat taken after the reset is word 0.
+- ``dec_valid`` is low at every ``core_clk`` edge from the fourth after
+  ``core_rst_n`` falls, until the first block after the reset is decided.
+- ``ring_out_valid`` is low at every ``ring_clk`` edge from the fourth after
+  ``ring_rst_n`` falls to the fourth after it rises. Bytes in flight are lost,
+  and a frame that is already under way when the station leaves reset is a
+  fragment to it, so the first frame acted on is one that starts after an idle
+  cycle that the station has seen.
+
+Timing budgets
+--------------
+
+Top ports are timed against the mean clock arrival at the registers. Sample
+inputs and ``smp_ready`` have 470 ps outside, the decisions 590 ps, the ring
+ports 5 ns and every port 5 ns in shift mode. Minimum delays are 0.
+
+The tile's inputs go straight into flops and its outputs come straight from
+flops. We give the top most of the cycle:
+
+=================  =====================  ==============================
+tile port          budget outside         left inside the tile
+=================  =====================  ==============================
+inputs             750 ps after the edge  1,176 - 750 - 30 - 25 - 55 = 316 ps
+outputs            800 ps before the edge 1,176 - 800 - 30 = 346 ps
+=================  =====================  ==============================
+
+The inside figures subtract setup uncertainty (30 ps), setup time (25 ps) and
+late derate (55 ps). 316 ps covers an input buffer and about 40 um of wire to the
+flop, and 346 ps covers the clock-to-output of 94 ps and an output buffer. The
+top's tap write then has 750 ps from its register in region S to the farthest
+tile pin, against about 700 ps estimated with repeaters on M6 and M7 (review
+R13).
+
+The loop budget at SS is 1,176 ps less 30 of uncertainty, about 55 of late
+derate, 25 of setup, 20 of skew and the clock-to-output. The kit gives 73 to
+94 ps for an LVT ``SDFHx1`` and 59 to 76 ps for SLVT, so the 432 loop registers are
+SLVT (review R12) and about 985 ps remain for logic and wire.
+
+Floorplan
+---------
+
+A unit is an overlap SRAM (16.72 x 84 um, mirrored so that its pins face east), a
+feeder channel of about 8 um and its tile. The tile is 84 um tall, so that rows
+line up, and about 60 um wide at 56% starting utilization. Units stand in 4 rows
+and 6 columns with 10 um channels, rows 0 and 1 across the full width and rows 2
+and 3 in the west half. That gives 18 places for 16 tiles and two top regions:
+
+- region W, column 0 of row 1, on the west edge: sample pins, ``core_clk``, the
+  splitter and write bus root, the ring station, the reset synchronizers;
+- region S, column 2 of row 0, on the south edge: the four reorder SRAMs in two
+  stacks of two, the reorder logic, the scheduler and the LMS, with the ``dec_*``
+  pins below it.
+
+The notch in the northeast quarter is the equalizer's SRAM field. Tiles use M1
+to M5 and have all pins on M4 on their west edge. The top routes M1 to M7, its
+long buses on M6 and M7 over the tiles, with pipeline flops and repeaters in the
+channels. M8 and M9 carry power.
+
+Power and scan
+--------------
+
+The supply is one domain, 0.7 V typical. A tile has M1 and M2 rails and M5
+straps, which are its supply pins. The top adds M5 straps over the SRAMs, M6
+straps that land on the tiles' M5 pins and an M8 and M9 mesh fed at the bump
+points, VDD and VSS each on a 50 um grid, 25 um apart, with 16 um pads. The static
+drop is shared as 0.5% in a tile and 2.5% from the bumps to the tile pins.
+
+Every flop but the reset synchronizers' is a scan flop. A tile has one chain.
+Top chains 0 to 15 each run through a share of the top's core flops and then
+tile k's chain, and chain 16 holds the ring-domain flops alone, so no chain
+mixes clocks. In the RTL the scan outputs are tied low until stitching.
