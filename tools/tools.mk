@@ -1,0 +1,79 @@
+GATESYN := gatesyn
+LAYPNR := laypnr
+EQCHECK := eqcheck
+
+# Messages that the layout tool's strict mode may pass. Everything else that it
+# would drop, default or guess (an SDC name that matches nothing among them)
+# stops the run.
+LAYPNR_ALLOW :=
+
+level_env = DESIGN_TOP=$($*_TOP) FLOW_DIR=$($*_FLOW) \
+    RESULT_DIR=$(BUILD)/$* REPORT_DIR=$(BUILD)/$*/reports THREADS=$(THREADS) \
+    TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" RC_SCRIPT=$(RC_SCRIPT) TRACKS_SCRIPT=$(TRACKS_SCRIPT)
+
+# SYNTHESIS
+define synthesize
+	mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
+	rm -rf $(BUILD)/$*/synth_stages
+	env $(level_env) SLOW_LIBS="$(SLOW_LIBS)" RTL_FILES="$($*_RTL)" SDC_FILE=$($*_SDC_FUNC) \
+	    KEEP_MODULES="$($*_KEEP)" RESET_INPUTS="$($*_RESETS)" DONT_USE="$(DONT_USE)" \
+	    TIE_HIGH="$(TIE_HIGH)" TIE_LOW="$(TIE_LOW)" SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_SDC_DIR=/opt/signoff TMPDIR=/tmp \
+	    $(GATESYN) --run-record $(BUILD)/$*/reports/synth.run.json tools/synth.tcl > $(BUILD)/$*/logs/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/synth.log; exit 1; }
+	grep -h "FLOW-040" $(BUILD)/$*/logs/synth.log
+endef
+
+# LAYOUT
+# $(1) is the stage, $(2) the constraints.
+define lay_out
+	mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
+	env $(level_env) SLOW_LIBS="$(SLOW_LIBS)" SDC_FILE=$(2) DONT_USE="$(LAYOUT_DONT_USE)" STAGE=$(1) STAGE_SCRIPT=$($*_FLOW)/$(1).tcl TMPDIR=/tmp \
+	    $(LAYPNR) -threads $(THREADS) -no_splash -no_init --no-guess $(if $(LAYPNR_ALLOW),--allow $(LAYPNR_ALLOW)) \
+	    --run-record $(BUILD)/$*/reports/$(1).run.json -log $(BUILD)/$*/logs/$(1).log -exit tools/layout_stage.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/$(1).log; exit 1; }
+endef
+
+# ABSTRACT
+# One session a corner, so that each view has its own corner's delays. The
+# views are timed from the constraints without the driving cells, which would
+# otherwise enter every arc.
+define abstract_views
+	mkdir -p $(BUILD)/$*/abstract
+	grep -v set_driving_cell $($*_SDC_FUNC) > $(BUILD)/$*/abstract/$*_func.sdc
+	for corner in slow fast; do \
+	    libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	    env $(level_env) CORNER=$$corner CORNER_LIBS="$$libs" DONT_USE="$(LAYOUT_DONT_USE)" SDC_FILE=$(BUILD)/$*/abstract/$*_func.sdc \
+	        STAGE=abstract STAGE_SCRIPT=$($*_FLOW)/abstract.tcl TMPDIR=/tmp \
+	        $(LAYPNR) -threads $(THREADS) -no_splash -no_init --no-guess $(if $(LAYPNR_ALLOW),--allow $(LAYPNR_ALLOW)) \
+	        --run-record $(BUILD)/$*/reports/abstract_$$corner.run.json \
+	        -log $(BUILD)/$*/logs/abstract_$$corner.log -exit tools/layout_stage.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(BUILD)/$*/logs/abstract_$$corner.log; exit 1; }; \
+	done
+	cd $(BUILD)/$*/abstract && ls *.lef *.lib > $(notdir $@)
+endef
+
+# EQUIVALENCE
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so it runs in the real build folder with its inputs one level down.
+# The scan output is taken off both designs, and the scan enable is held low.
+EQCHECK_WALL := 1800
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = $(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),"$(item)")))
+
+define prove_equal
+	rm -rf $(BUILD)/$*/equivalence
+	mkdir -p $(BUILD)/$*/equivalence/in
+	$(GATESYN) ref --top $($*_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	    --findings $(BUILD)/$*/equivalence/in/reference.findings -o $(BUILD)/$*/equivalence/in/reference.v $($*_RTL) \
+	    > $(BUILD)/$*/logs/reference.log 2>&1 || { tail -20 $(BUILD)/$*/logs/reference.log; exit 1; }
+	cp $(BUILD)/$*/place_equivalence.v $(BUILD)/$*/equivalence/in/netlist.v
+	cp -r $(BUILD)/$*/synth_stages $(BUILD)/$*/equivalence/in/stages
+	sed -e 's|@TOP@|$($*_TOP)|g' -e 's|@LIBS@|$(call yaml_list,$(SLOW_LIBS))|' -e 's|@CLOCKS@|$(call yaml_list,$($*_CLOCKS))|' \
+	    -e 's|@WALL@|$(EQCHECK_WALL)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.job > $(BUILD)/$*/equivalence/job.yaml
+	cd $(realpath $(BUILD))/$*/equivalence && $(EQCHECK) --config job.yaml > ../logs/equivalence.log 2>&1 \
+	    || { tail -20 ../logs/equivalence.log; exit 1; }
+	tail -3 $(BUILD)/$*/logs/equivalence.log
+	touch $@
+endef
