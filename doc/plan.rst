@@ -286,8 +286,10 @@ never waits for a block start. A tile's gradient is held in a register of its
 own until the LMS takes it, so gradients are applied in block order however
 they arrive. mu and the freeze bit are those of block b's configuration. Because
 every result depends only on block numbers, decisions stay bit-exact against
-the model with adaptation on. An update whose result clips counts in the status
-register SAT_COUNT.
+the model with adaptation on. SAT_COUNT counts the updates whose result clips in
+either tap, so a frozen block never counts. The loop gain per block is about
+2·E[y^2]/2^mu against a lag of 18 blocks, so a step of 17 or more settles
+without overshoot at the default gain, and 16 can overshoot on a gain error.
 
 Reorder buffer
 ~~~~~~~~~~~~~~

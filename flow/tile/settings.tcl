@@ -1,0 +1,63 @@
+# FLOORPLAN
+set die_height 84.0                    ;# the height of the overlap SRAM beside the tile
+set core_utilization 0.56
+set placement_site asap7sc7p5t
+set width_step 0.216                   ;# four sites
+set core_margin 0.216                  ;# east and west, so that no rail reaches the die's edge
+
+# PINS
+# Every pin is on the west edge, facing the feeder channel. The samples and the
+# block registers' loads enter north of the loop, where the filter and the
+# branch metrics are placed, and the decisions and the gradient leave south of
+# it. The clock enters in the middle. The chain enters at the south end and
+# leaves at the north end.
+set pin_layer M4
+set pin_edge left
+set pin_groups {
+    {70 80 {smp_* tap_* cfg_*}}
+    {40 44 {core_clk core_rst_n scan_en}}
+    {8 20 {dec_* grad_*}}
+    {2 4 {scan_in}}
+    {81 82 {scan_out}}
+}
+
+# ROUTING
+set signal_layers M2-M5
+set clock_layers M4-M5
+set clock_wire_layer M5
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+# Most of the static drop lies on the thin rails between the straps, so the
+# straps are set 2.7 um apart, which keeps the tile's drop within its 0.5%
+# share.
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.7
+set strap_offset 1.35
+
+# SCAN
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_bands 8
+set scan_exclude {}
+
+# LOOP
+# The loop's cells are held to a band across the middle of the tile, sized so
+# that they alone fill the band to the given density.
+set loop_prefix u_survivor_select.
+set loop_cell_vt SL
+set slvt_share_limit 0.35
+set loop_density 0.56
+
+# PLACEMENT
+# The placed cells, taps and buffers may fill 65% of the core, which leaves
+# room for the clock tree and the hold buffers.
+set place_density 0.70
+set place_utilization_limit 0.65
