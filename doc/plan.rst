@@ -89,7 +89,9 @@ Every tile input passes one register, so the tile's rules below hold at that
 register. The latency is fixed: d[32] leaves on ``dec_valid`` at the 72nd edge
 after the edge that takes ``smp_first``, and ``grad_valid`` is high at the 11th
 edge after the edge that takes sample 575. ``dec_data`` is meaningful only with
-``dec_valid``, and ``grad_h0`` and ``grad_h1`` only with ``grad_valid``.
+``dec_valid``. ``grad_h0`` and ``grad_h1`` carry the block's gradient in the
+``grad_valid`` cycle and keep it at least until the tile takes the next
+``smp_first``.
 
 Block registers
 ~~~~~~~~~~~~~~~
@@ -314,7 +316,11 @@ a four-phase request and acknowledge handshake that carries the whole set
 after either reset ends. The core keeps one copy, and the scheduler hands a
 block the copy that is current when it decides the block's start, so no block
 sees a mix. Which block first uses a change is free. The core reports it in
-CFG_BLOCK, the number of the first block that started on the current copy.
+CFG_BLOCK: the first block after a core reset, and then each block whose
+target, shift, mu or freeze bit differ from the previous block's. Rewriting the
+same values, or changing only TAP_INIT or the enable, does not move it. BLOCKS
+counts start decisions, and TAPS shows the version table's taps of the last
+started block (TAP_INIT before the first block).
 
 Status (blocks started, first block of the current configuration, the taps of
 the last started block and SAT_COUNT) returns to the ring domain through a
@@ -435,6 +441,29 @@ The notch in the northeast quarter is the equalizer's SRAM field. Tiles use M1
 to M5 and have all pins on M4 on their west edge. The top routes M1 to M7, its
 long buses on M6 and M7 over the tiles, with pipeline flops and repeaters in the
 channels. M8 and M9 carry power.
+
+Size
+----
+
+The first synthesis at SS gave these counts against the estimates:
+
+=============  ========  =========  =====================================
+level          estimate  first run  note
+=============  ========  =========  =====================================
+tile           24,000    11,864     1,835 registers, the loop 5,700 cells
+top (own)      14,000    18,378     7,886 registers, tiles as black boxes
+total, 16      about     208,202    16 tiles and the top
+tiles          400,000
+=============  ========  =========  =====================================
+
+``NUM_TILES`` = 16 comes nearest the total, so we keep the planned count. The
+design is still well under the estimate. The tile holds every unit of the plan
+(426 loop registers, the 32-symbol delay lines of the gradient stage, both
+reference banks), and the loop itself synthesizes to about 5,700 cells. We do
+not pad the design. The top is over its estimate because the LMS keeps a
+holding register per tile and two 32-entry tables (versions, and mu with the
+freeze bit), about 5,000 cells in all. At 56% the tile's outline is 84 um by
+about 40 um, not the 60 um first planned, so the units are narrower.
 
 Power and scan
 --------------
