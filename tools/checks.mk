@@ -1,0 +1,135 @@
+# PROJECT CHECKS
+.PHONY: checks check-reset check-scan check-targets check-flat
+
+POPPY := poppy
+CHECKS := $(BUILD)/checks
+CHECK_SEED := 1
+CHECK_LEVELS := msd_tile msd_top
+CHECK_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# A level's blocks are simulated and timed from their own netlists.
+CHECK_BLOCKS_msd_top := msd_tile
+
+poppy_sim = $(POPPY) sim --timescale 1ns/1ps --threads $(THREADS) --seed $(CHECK_SEED)
+laypnr_check = $(LAYPNR) -threads $(THREADS) -no_splash -no_init -exit
+
+# LATEST LAYOUT
+# The checks read the last stage that a level has reached.
+LAYOUT_STAGES := final fill eco route cts place
+latest = $(firstword $(foreach stage,$(LAYOUT_STAGES),$(wildcard $(BUILD)/$(1)/$(stage).$(2))))
+check_netlists = $(foreach level,$(CHECK_BLOCKS_$(1)) $(1),$(call latest,$(level),v))
+design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$($(1)_DESIGN)"))["files"]))')
+require = test -n "$(1)" || { echo "$(2)"; exit 1; }
+
+checks:
+	@failed=""; \
+	for check in check-reset check-scan check-targets check-flat; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "CHECKS PASS"
+
+# CELL MODELS
+# Zero-delay models from the slow Liberty. The benches' own model of the clock
+# gate stands in for the kit's smallest one.
+$(CHECKS)/models/cells.v: scripts/cell_models.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/cell_models.py $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --lef ,$(CELL_LEFS)) \
+	    --skip ICGx1_ASAP7_75t_L -o $@
+
+# FOUR-STATE RESET
+check-reset: $(CHECK_LEVELS:%=check-reset-%)
+
+check-reset-%: $(CHECKS)/models/cells.v
+	mkdir -p $(CHECKS)/$*
+	@$(call require,$(call latest,$*,v),reset check: no netlist of $* in $(BUILD)/$*)
+	$(poppy_sim) $(CHECK_MODELS) $(call design_files,$*) tests/reset_x_$*_tb.sv --top reset_x_$*_tb \
+	    > $(CHECKS)/$*/reset_rtl.log 2>&1 || { tail -20 $(CHECKS)/$*/reset_rtl.log; exit 1; }
+	grep -h "reset x check" $(CHECKS)/$*/reset_rtl.log
+	grep -q "RESET X PASS" $(CHECKS)/$*/reset_rtl.log
+	$(poppy_sim) -nospecify $(CHECKS)/models/cells.v $(CHECK_MODELS) $(call check_netlists,$*) tests/reset_x_$*_tb.sv \
+	    --top reset_x_$*_tb > $(CHECKS)/$*/reset_netlist.log 2>&1 || { tail -20 $(CHECKS)/$*/reset_netlist.log; exit 1; }
+	@echo "netlists $(call check_netlists,$*)"
+	grep -h "reset x check" $(CHECKS)/$*/reset_netlist.log
+	grep -q "RESET X PASS" $(CHECKS)/$*/reset_netlist.log
+
+# SCAN SHIFT
+check-scan: $(CHECK_LEVELS:%=check-scan-%)
+
+check-scan-%: $(CHECKS)/models/cells.v
+	mkdir -p $(CHECKS)/$*
+	@$(call require,$(call latest,$*,v),scan check: no netlist of $* in $(BUILD)/$*)
+	$(PYTHON) scripts/scan_chains.py $(addprefix --models ,$(CHECKS)/models/cells.v $(CHECK_MODELS)) \
+	    $(foreach block,$(CHECK_BLOCKS_$*),--block $(call latest,$(block),v)) --top $(call latest,$*,v) --design $($*_TOP) \
+	    -o $(CHECKS)/$*/chains.json --plusargs $(CHECKS)/$*/chains.f
+	$(poppy_sim) -nospecify $(CHECKS)/models/cells.v $(CHECK_MODELS) $(call check_netlists,$*) tests/scan_shift_checker.sv \
+	    tests/scan_shift_$*_tb.sv -f $(CHECKS)/$*/chains.f --top scan_shift_$*_tb \
+	    > $(CHECKS)/$*/scan.log 2>&1 || { tail -20 $(CHECKS)/$*/scan.log; exit 1; }
+	grep -h "scan shift:" $(CHECKS)/$*/scan.log
+	grep -q "SCAN SHIFT PASS" $(CHECKS)/$*/scan.log
+
+# TARGETS
+# The tile's start is read from its floorplan, the rest from each level's last
+# layout. The loop is timed at the slow corner in functional mode, with
+# sign-off's parasitics once the tile is final.
+CHECK_TILE_SPEF ?= $(BUILD)/signoff/msd_tile/parasitics/SS.spef
+EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+CHECK_IR_REPORTS ?= $(BUILD)/signoff/msd_tile/report.json $(BUILD)/signoff/msd_top/report.json
+
+layout_facts = env TECH_LEF=$(TECH_LEF) LEFS="$(2)" DEF_FILE=$(1) OUTPUT=$(3) \
+    $(laypnr_check) scripts/layout_facts.tcl > $(3:.json=.log) 2>&1 || { tail -20 $(3:.json=.log); exit 1; }
+
+check-targets:
+	mkdir -p $(CHECKS)/targets
+	@$(call require,$(wildcard $(BUILD)/msd_tile/floorplan.def),targets: no floorplan of msd_tile)
+	@$(call require,$(call latest,msd_tile,def),targets: no layout of msd_tile)
+	@$(call require,$(call latest,msd_top,def),targets: no layout of msd_top)
+	$(call layout_facts,$(BUILD)/msd_tile/floorplan.def,$(CELL_LEFS),$(CHECKS)/targets/msd_tile_floorplan.json)
+	$(call layout_facts,$(call latest,msd_tile,def),$(CELL_LEFS),$(CHECKS)/targets/msd_tile.json)
+	$(call layout_facts,$(call latest,msd_top,def),$(CELL_LEFS) $(SRAM_LEFS) $(msd_top_TILE_LEF),$(CHECKS)/targets/msd_top.json)
+	stage=$(basename $(notdir $(call latest,msd_tile,def))); \
+	propagated=0; [ $$stage = place ] || propagated=1; \
+	rules=""; case $$stage in cts|place) ;; *) rules=$(EXTRACTION_RULES);; esac; \
+	spef=""; [ $$stage = final ] && [ -f $(CHECK_TILE_SPEF) ] && spef=$(CHECK_TILE_SPEF); \
+	env FLOW_DIR=$(msd_tile_FLOW) TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS)" LIBS="$(SLOW_LIBS)" \
+	    DEF_FILE=$(call latest,msd_tile,def) SDC_FILE=$(msd_tile_SDC_FUNC) PROPAGATED=$$propagated SPEF_FILE=$$spef EXTRACTION_RULES=$$rules \
+	    RC_SCRIPT=$(RC_SCRIPT) OUTPUT=$(CHECKS)/targets/loop.json \
+	    $(laypnr_check) scripts/loop_timing.tcl > $(CHECKS)/targets/loop.log 2>&1 \
+	    || { tail -20 $(CHECKS)/targets/loop.log; exit 1; }
+	$(PYTHON) scripts/check_targets.py --tile-floorplan $(CHECKS)/targets/msd_tile_floorplan.json \
+	    --tile $(CHECKS)/targets/msd_tile.json --top $(CHECKS)/targets/msd_top.json --loop $(CHECKS)/targets/loop.json \
+	    $(foreach level,$(CHECK_LEVELS),--sdc $($(level)_SDC_FUNC) --sdc $($(level)_SDC_SHIFT)) \
+	    $(addprefix --ir-report ,$(CHECK_IR_REPORTS)) -o $(CHECKS)/targets/targets.json
+
+# FLAT TIMING
+# Sign-off's netlists and parasitics of both levels, one session for each mode
+# and corner.
+FLAT_TILE_NETLIST ?= $(BUILD)/signoff/msd_tile/layout/final.v
+FLAT_TOP_NETLIST ?= $(BUILD)/signoff/msd_top/layout/final.v
+FLAT_SPEF_slow := SS
+FLAT_SPEF_fast := FF
+
+check-flat:
+	mkdir -p $(CHECKS)/flat
+	@for file in $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) \
+	        $(foreach level,msd_tile msd_top,$(foreach corner,slow fast,$(BUILD)/signoff/$(level)/parasitics/$(FLAT_SPEF_$(corner)).spef)); do \
+	    [ -f $$file ] || { echo "flat timing cannot run: no $$file (both levels must be routed and through sign-off)"; exit 1; }; \
+	done
+	@failed=""; \
+	for mode in func shift; do \
+	    sdc=$(msd_top_SDC_FUNC); [ $$mode = shift ] && sdc=$(msd_top_SDC_SHIFT); \
+	    for corner in slow fast; do \
+	        libs="$(SLOW_LIBS) $(SRAM_LIBS)"; spef=$(FLAT_SPEF_slow); \
+	        [ $$corner = fast ] && { libs="$(FAST_LIBS) $(SRAM_LIBS)"; spef=$(FLAT_SPEF_fast); }; \
+	        env MODE=$$mode CORNER=$$corner LIBS="$$libs" DESIGN_TOP=$(msd_top_TOP) TILE_MODULE=$(msd_tile_TOP) \
+	            TILE_NETLIST=$(FLAT_TILE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) SDC_FILE=$$sdc \
+	            TILE_SPEF=$(BUILD)/signoff/msd_tile/parasitics/$$spef.spef TOP_SPEF=$(BUILD)/signoff/msd_top/parasitics/$$spef.spef \
+	            REPORT_DIR=$(CHECKS)/flat $(laypnr_check) scripts/flat_timing.tcl > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1; \
+	        status=$$?; \
+	        grep -h "^flat timing" $(CHECKS)/flat/$${mode}_$$corner.log || tail -5 $(CHECKS)/flat/$${mode}_$$corner.log; \
+	        [ $$status -eq 0 ] || failed="$$failed $${mode}_$$corner"; \
+	    done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL:$$failed"; exit 1; fi
