@@ -27,7 +27,8 @@ endef
 # $(1) is the stage, $(2) the constraints.
 define lay_out
 	mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
-	env $(level_env) SLOW_LIBS="$(SLOW_LIBS)" SDC_FILE=$(2) DONT_USE="$(LAYOUT_DONT_USE)" STAGE=$(1) STAGE_SCRIPT=$($*_FLOW)/$(1).tcl TMPDIR=/tmp \
+	env $(level_env) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SDC_FILE=$(2) SDC_SHIFT=$($*_SDC_SHIFT) RC_RULES=$(RC_RULES) \
+	    DONT_USE="$(LAYOUT_DONT_USE)" STAGE=$(1) STAGE_SCRIPT=$($*_FLOW)/$(1).tcl TMPDIR=/tmp \
 	    $(LAYPNR) -threads $(THREADS) -no_splash -no_init --no-guess $(if $(LAYPNR_ALLOW),--allow $(LAYPNR_ALLOW)) \
 	    --run-record $(BUILD)/$*/reports/$(1).run.json -log $(BUILD)/$*/logs/$(1).log -exit tools/layout_stage.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/$*/logs/$(1).log; exit 1; }
@@ -52,10 +53,24 @@ define abstract_views
 	cd $(BUILD)/$*/abstract && ls *.lef *.lib > $(notdir $@)
 endef
 
+# A further corner's view of a finished level, written beside its other views
+# and from the same constraints. $(1) is the level, $(2) the corner and $(3)
+# its libraries.
+define corner_view
+	env DESIGN_TOP=$($(1)_TOP) FLOW_DIR=$($(1)_FLOW) RESULT_DIR=$(BUILD)/$(1) REPORT_DIR=$(BUILD)/$(1)/reports THREADS=$(THREADS) \
+	    CORNER=$(2) CORNER_LIBS="$(3)" DONT_USE="$(LAYOUT_DONT_USE)" SDC_FILE=$(BUILD)/$(1)/abstract/$(1)_func.sdc \
+	    STAGE=abstract STAGE_SCRIPT=$($(1)_FLOW)/abstract.tcl TMPDIR=/tmp \
+	    $(LAYPNR) -threads $(THREADS) -no_splash -no_init --no-guess $(if $(LAYPNR_ALLOW),--allow $(LAYPNR_ALLOW)) \
+	    --run-record $(BUILD)/$(1)/reports/abstract_$(2).run.json \
+	    -log $(BUILD)/$(1)/logs/abstract_$(2).log -exit tools/layout_stage.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/abstract_$(2).log; exit 1; }
+endef
+
 # EQUIVALENCE
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real build folder with its inputs one level down.
 # The scan output is taken off both designs, and the scan enable is held low.
+# A level with a job of its own (tools/eqcheck_LEVEL.job) takes that one.
 EQCHECK_WALL := 1800
 comma := ,
 empty :=
@@ -71,7 +86,7 @@ define prove_equal
 	cp $(BUILD)/$*/place_equivalence.v $(BUILD)/$*/equivalence/in/netlist.v
 	cp -r $(BUILD)/$*/synth_stages $(BUILD)/$*/equivalence/in/stages
 	sed -e 's|@TOP@|$($*_TOP)|g' -e 's|@LIBS@|$(call yaml_list,$(SLOW_LIBS))|' -e 's|@CLOCKS@|$(call yaml_list,$($*_CLOCKS))|' \
-	    -e 's|@WALL@|$(EQCHECK_WALL)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.job > $(BUILD)/$*/equivalence/job.yaml
+	    -e 's|@WALL@|$(EQCHECK_WALL)|' -e 's|@THREADS@|$(THREADS)|' $(firstword $(wildcard tools/eqcheck_$*.job) tools/eqcheck.job) > $(BUILD)/$*/equivalence/job.yaml
 	cd $(realpath $(BUILD))/$*/equivalence && $(EQCHECK) --config job.yaml > ../logs/equivalence.log 2>&1 \
 	    || { tail -20 ../logs/equivalence.log; exit 1; }
 	tail -3 $(BUILD)/$*/logs/equivalence.log

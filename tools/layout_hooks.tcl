@@ -1,0 +1,30 @@
+# LAYOUT TOOL HOOKS
+# Commands of the layout tool that OpenROAD lacks, under the names that the
+# flow's stages call. Another layout tool replaces this file alone.
+
+# TRACKS
+proc align_tracks_to_rows {} {
+    align_tracks
+}
+
+# EXTRACTION
+# The result goes to the timer without a list of couplings, which the flow's
+# stages never write out.
+proc use_extraction_rules {rules} {
+    set_extraction_rules_file $rules
+}
+
+proc extract_for_timing {{rules {}}} {
+    if {$rules eq {}} {
+        extract_parasitics -for_timing
+    } else {
+        extract_parasitics -for_timing -ext_model_file $rules
+    }
+}
+
+# REPAIR ON THE ROUTED DESIGN
+# Repairs setup and hold, then routes the changed nets again incrementally.
+proc repair_routed_design {hold_margin rules bottom_layer top_layer} {
+    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
