@@ -15,6 +15,7 @@ FAST_LIBS := $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 RC_SCRIPT := $(PLATFORM_DIR)/setRC.tcl
+RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 TRACKS_SCRIPT := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # SYNTHESIS
@@ -38,16 +39,23 @@ LEVELS :=
 include $(sort $(wildcard flow/*/level.mk))
 
 include tools/tools.mk
+include tools/checks.mk
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
 
 # STEPS
-.PHONY: synth floorplan place abstract equivalence early check-floorplan flow
+.PHONY: synth floorplan place cts route eco fill final gds abstract equivalence early check-floorplan flow FORCE
 synth: $(LEVELS:%=synth-%)
 floorplan: $(LEVELS:%=floorplan-%)
 place: $(LEVELS:%=place-%)
+cts: $(LEVELS:%=cts-%)
+route: $(LEVELS:%=route-%)
+eco: $(LEVELS:%=eco-%)
+fill: $(LEVELS:%=fill-%)
+final: $(LEVELS:%=final-%)
+gds: $(LEVELS:%=gds-%)
 abstract: $(LEVELS:%=abstract-%)
 equivalence: $(LEVELS:%=equivalence-%)
 early: $(LEVELS:%=early-%)
@@ -57,32 +65,121 @@ flow: place equivalence early check-floorplan abstract
 synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/floorplan.odb ;
 place-%: $(BUILD)/%/place.odb ;
+cts-%: $(BUILD)/%/cts.odb ;
+route-%: $(BUILD)/%/route.odb ;
+eco-%: $(BUILD)/%/eco.odb ;
+fill-%: $(BUILD)/%/fill.odb ;
+final-%: $(BUILD)/%/final.odb ;
+gds-%: $(BUILD)/%/final.gds ;
 abstract-%: $(BUILD)/%/abstract/views.txt ;
 equivalence-%: $(BUILD)/%/equivalence/pass ;
 
-$(BUILD)/%/synth.v: $$($$*_DESIGN) $$($$*_RTL) $$($$*_SDC_FUNC) tools/synth.tcl
+# STAMPS
+# Every result depends on a stamp that holds the checksums of its inputs and of
+# its command as make expands it. The stamp is rewritten only when one of these
+# changes, so a stage runs again for new content and never for a new date.
+stamp = $(shell mkdir -p $(@D))$(file >$@.command,$(1))scripts/stamp.sh $@ $(filter-out FORCE,$^) $@.command
+layout_inputs = $$($$*_FLOW)/settings.tcl $$($$*_SDC_FUNC) flow/checks.tcl tools/layout_stage.tcl
+timing_inputs = $(layout_inputs) $$($$*_SDC_SHIFT) flow/scenes.tcl
+
+FORCE:
+
+# SYNTHESIS
+$(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth
 	$(synthesize)
 
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $$($$*_SDC_FUNC) $$($$*_FLOW)/floorplan.tcl $$($$*_FLOW)/settings.tcl \
-        $$($$*_FLOW)/scan_swap.tcl flow/checks.tcl tools/layout_stage.tcl
+$(BUILD)/%/stamps/synth: $$($$*_DESIGN) $$($$*_RTL) $$($$*_SDC_FUNC) tools/synth.tcl FORCE
+	$(call stamp,$(synthesize))
+
+# LAYOUT
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/stamps/floorplan
 	$(call lay_out,floorplan,$($*_SDC_FUNC))
 
-$(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb $$($$*_FLOW)/place.tcl $$($$*_FLOW)/settings.tcl
+$(BUILD)/%/stamps/floorplan: $(BUILD)/%/synth.v $$($$*_FLOW)/floorplan.tcl $$($$*_FLOW)/scan_swap.tcl $(layout_inputs) FORCE
+	$(call stamp,$(call lay_out,floorplan,$($*_SDC_FUNC)))
+
+$(BUILD)/%/place.odb: $(BUILD)/%/stamps/place
 	$(call lay_out,place,$($*_SDC_FUNC))
 
-$(BUILD)/%/abstract/views.txt: $(BUILD)/%/place.odb $$($$*_FLOW)/abstract.tcl
+$(BUILD)/%/stamps/place: $(BUILD)/%/floorplan.odb $$($$*_FLOW)/place.tcl $(layout_inputs) FORCE
+	$(call stamp,$(call lay_out,place,$($*_SDC_FUNC)))
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/stamps/cts
+	$(call lay_out,cts,$($*_SDC_FUNC))
+
+$(BUILD)/%/stamps/cts: $(BUILD)/%/place.odb $$($$*_FLOW)/cts.tcl $(timing_inputs) FORCE
+	$(call stamp,$(call lay_out,cts,$($*_SDC_FUNC)))
+
+$(BUILD)/%/route.odb: $(BUILD)/%/stamps/route
+	$(call lay_out,route,$($*_SDC_FUNC))
+
+$(BUILD)/%/stamps/route: $(BUILD)/%/cts.odb $$($$*_FLOW)/route.tcl $(timing_inputs) FORCE
+	$(call stamp,$(call lay_out,route,$($*_SDC_FUNC)))
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco
+	$(call lay_out,eco,$($*_SDC_FUNC))
+
+$(BUILD)/%/stamps/eco: $(BUILD)/%/route.odb $$($$*_FLOW)/eco.tcl $(timing_inputs) FORCE
+	$(call stamp,$(call lay_out,eco,$($*_SDC_FUNC)))
+
+$(BUILD)/%/fill.odb: $(BUILD)/%/stamps/fill
+	$(call lay_out,fill,$($*_SDC_FUNC))
+
+$(BUILD)/%/stamps/fill: $(BUILD)/%/eco.odb $$($$*_FLOW)/fill.tcl $(timing_inputs) FORCE
+	$(call stamp,$(call lay_out,fill,$($*_SDC_FUNC)))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/stamps/final
+	$(call lay_out,final,$($*_SDC_FUNC))
+
+$(BUILD)/%/stamps/final: $(BUILD)/%/fill.odb $$($$*_FLOW)/final.tcl $(timing_inputs) FORCE
+	$(call stamp,$(call lay_out,final,$($*_SDC_FUNC)))
+
+$(BUILD)/%/final.def $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
+
+# GDS AND PICTURE
+# The layout's own shapes come from the final DEF, and each cell's from the
+# kit's GDS.
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_COLOURS := $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+define stream_out
+	env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CELL_GDS="$(KIT_GDS)" LAYER_FILE=$(KIT_LAYERS) \
+	    DEF_FILE=$(BUILD)/$*/final.def TOP=$($*_TOP) GDS_FILE=$@ \
+	    klayout -zz -r scripts/merge_gds.py > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
+	env GDS_FILE=$@ COLOUR_FILE=$(KIT_COLOURS) PICTURE_FILE=$(BUILD)/$*/reports/layout.png \
+	    klayout -zz -r scripts/layout_picture.py > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
+endef
+
+$(BUILD)/%/final.gds: $(BUILD)/%/stamps/gds
+	$(stream_out)
+
+$(BUILD)/%/stamps/gds: $(BUILD)/%/final.def scripts/merge_gds.py scripts/layout_picture.py FORCE
+	$(call stamp,$(stream_out))
+
+# VIEWS AND PROOF
+$(BUILD)/%/abstract/views.txt: $(BUILD)/%/stamps/abstract
 	$(abstract_views)
 
-$(BUILD)/%/equivalence/pass: $(BUILD)/%/place.odb
+$(BUILD)/%/stamps/abstract: $(BUILD)/%/final.odb $(BUILD)/%/final.spef $$($$*_FLOW)/abstract.tcl $$($$*_FLOW)/settings.tcl $$($$*_SDC_FUNC) FORCE
+	$(call stamp,$(abstract_views))
+
+$(BUILD)/%/equivalence/pass: $(BUILD)/%/stamps/equivalence
 	$(prove_equal)
+
+$(BUILD)/%/stamps/equivalence: $(BUILD)/%/place.odb $$($$*_RTL) $$(wildcard tools/eqcheck*.job) FORCE
+	$(call stamp,$(prove_equal))
 
 early-%: $(BUILD)/%/place.odb
 	signoff run $($*_SIGNOFF) --early $(BUILD)/$*/place.def
 
-check-floorplan-%: $(BUILD)/%/place.odb scripts/check_floorplan.tcl
+# A level with a check of its own (scripts/check_floorplan_LEVEL.tcl) takes that one.
+floorplan_check = $(firstword $(wildcard scripts/check_floorplan_$(1).tcl) scripts/check_floorplan.tcl)
+
+check-floorplan-%: $(BUILD)/%/place.odb $$(call floorplan_check,$$*)
 	for stage in floorplan place; do \
 	    env FLOW_DIR=$($*_FLOW) STAGE=$$stage DEF_FILE=$(BUILD)/$*/$$stage.def TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
-	        openroad -no_splash -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(BUILD)/$*/logs/check_$$stage.log 2>&1; \
+	        openroad -no_splash -no_init -threads $(THREADS) -exit $(call floorplan_check,$*) > $(BUILD)/$*/logs/check_$$stage.log 2>&1; \
 	    status=$$?; \
 	    grep -E "^(PASS|FAIL)|check:|rror" $(BUILD)/$*/logs/check_$$stage.log; \
 	    [ $$status -eq 0 ] || exit 1; \
@@ -90,3 +187,4 @@ check-floorplan-%: $(BUILD)/%/place.odb scripts/check_floorplan.tcl
 
 clean-%:
 	rm -rf $(BUILD)/$*
+include ci.mk

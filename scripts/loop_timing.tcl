@@ -1,3 +1,5 @@
+source tools/layout_hooks.tcl
+
 source $::env(FLOW_DIR)/settings.tcl
 
 # DATABASE
@@ -27,7 +29,7 @@ if {$::env(SPEF_FILE) ne ""} {
     set parasitics "extracted from $::env(SPEF_FILE)"
 } elseif {$::env(EXTRACTION_RULES) ne ""} {
     source $::env(RC_SCRIPT)
-    extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+    extract_for_timing $::env(EXTRACTION_RULES)
     set parasitics "extracted from the routed layout"
 } else {
     source $::env(RC_SCRIPT)

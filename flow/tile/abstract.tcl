@@ -5,18 +5,18 @@ set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
 # DATABASE
-read_db $results/place.odb
+# The views come from the final layout and its extracted parasitics, with the
+# clock propagated through the built tree.
+read_db $results/final.odb
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
 }
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(RC_SCRIPT)
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results/final.spef
 
 # VIEWS
-# The timing view is written from the placed database with an ideal clock, so
-# its clock latency is zero until a view of the routed tile replaces it.
 write_timing_model -library_name ${top}_$corner -cell_name $top $results/abstract/${top}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef $results/abstract/$top.lef

@@ -54,7 +54,7 @@ initialize_floorplan -site $placement_site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_bottom [expr {$core_margin + $core_width}] [expr {$core_bottom + $core_height}]]
 source $::env(TRACKS_SCRIPT)
-align_tracks
+align_tracks_to_rows
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

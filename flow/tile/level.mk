@@ -11,4 +11,4 @@ msd_tile_RESETS := core_rst_n
 msd_tile_SIGNOFF := signoff/msd_tile.toml
 msd_tile_CLOCKS := core_clk
 
-$(BUILD)/msd_tile/place.odb: flow/tile/scan_stitch.tcl
+$(BUILD)/msd_tile/stamps/place: flow/tile/scan_stitch.tcl

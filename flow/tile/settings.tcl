@@ -61,3 +61,29 @@ set loop_density 0.56
 # room for the clock tree and the hold buffers.
 set place_density 0.70
 set place_utilization_limit 0.65
+
+# CLOCK TREE
+# The kit's limit on clock-pin slew is 60 ps, which the tree must meet at the
+# slow corner too. Leaf clusters of 16 registers keep the register pins near
+# 40 ps. With the default clusters the slow corner reached 61 ps, whatever
+# slew the tree was asked for. Skew is bounded so that the port registers stay
+# within the 30 ps that sign-off allows around the mean arrival.
+set clock_pin_slew_limit 60
+set clock_cluster_size 16
+set clock_skew_limit 25
+
+# TIMING REPAIR
+# The hold margin covers the few picoseconds that a tile loses in the top's
+# flat timing.
+set setup_margin 20
+set hold_margin 10
+
+# FILL
+# Fillers come in both flavors, since a gap between SLVT cells must keep their
+# implant.
+set fill_cells {}
+foreach flavor {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}

@@ -1,0 +1,18 @@
+Runs
+====
+
+Slack is in ps, setup at SS and hold at FF in the functional mode (shift has
+more of both). Area is the standard-cell area without fill, decap and taps,
+and overflow is that of the final global route. Placement figures are timed
+with an ideal clock.
+
+===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
+run  record                          stage       WNS    TNS  hold   overflow  DRC    area um2
+===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
+1    placement                       place       +57.3  0    \-     \-        \-     1935
+2    ``01-clock-slew``, first tree   cts         +69.9  0    +10.0  \-        \-     1990
+3    ``01-clock-slew``, clusters 16  cts         +80.9  0    +10.0  \-        \-     1994
+4    ``02-strict-stages``            route       +86.6  0    +9.5   0         0      2001
+5    ``02-strict-stages``            final       +86.5  0    +10.5  0         0      2014
+6    ``03-signoff``                  sign-off    +91.4  0    +9.0   0         0      1991
+===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
