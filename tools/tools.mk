@@ -7,6 +7,11 @@ EQCHECK := eqcheck
 # stops the run.
 LAYPNR_ALLOW :=
 
+# The top's core fills its outline, and the supply straps and rails along the
+# outline stand a few nanometres past it (GRT-0041), which the router reports
+# at every global route.
+$(BUILD)/msd_top/%: private LAYPNR_ALLOW = GRT-0041
+
 level_env = DESIGN_TOP=$($*_TOP) FLOW_DIR=$($*_FLOW) \
     RESULT_DIR=$(BUILD)/$* REPORT_DIR=$(BUILD)/$*/reports THREADS=$(THREADS) \
     TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" RC_SCRIPT=$(RC_SCRIPT) TRACKS_SCRIPT=$(TRACKS_SCRIPT)
