@@ -188,3 +188,19 @@ check-floorplan-%: $(BUILD)/%/place.odb $$(call floorplan_check,$$*)
 clean-%:
 	rm -rf $(BUILD)/$*
 include ci.mk
+
+# PICTURES
+# Placed layouts drawn by OpenROAD from the DEF, for runs/.
+.PHONY: pictures
+pictures: runs/msd_tile_placed.png runs/msd_top_placed.png
+
+runs/%_placed.png: $(BUILD)/%/place.def scripts/def_picture.tcl
+	env LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(msd_top_MACRO_LEFS)" DEF_FILE=$< PICTURE_FILE=$(abspath $@) WIDTH=$(if $(filter msd_tile,$*),300,600) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/def_picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
+
+# Routed layouts drawn from the GDS by the final stage.
+pictures: runs/msd_tile_routed.png
+
+runs/%_routed.png: $(BUILD)/%/reports/layout.png
+	cp $< $@
