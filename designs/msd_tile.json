@@ -39,8 +39,14 @@
       "+test=back_to_back",
       "+test=tap_error",
       "+test=random_cfg",
+      "+test=target_steps",
       "+test=tap_same_cycle",
-      "+test=reset_mid"
+      "+test=long_gaps",
+      "+test=silence",
+      "+test=reset_mid",
+      "+test=reset_late",
+      "+test=no_first",
+      "+test=start_state"
     ]
   },
   "spec": "doc/plan.rst",

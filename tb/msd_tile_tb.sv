@@ -7,6 +7,13 @@ module msd_tile_tb;
   localparam int BLOCK_DECISIONS = 512;
   localparam int RESET_CYCLES = 6;
 
+  // The bench counts latency from the negedge that drives smp_first to the
+  // negedge that shows the output. A receiving flop samples the output one
+  // edge later, which makes these the 72nd edge after the edge that takes
+  // smp_first and the 11th after the edge that takes sample 575.
+  localparam int DECISION_LATENCY = 72;
+  localparam int GRADIENT_LATENCY = BLOCK_SAMPLES - 1 + 11;
+
   // CLOCK AND RESET
 
   real period_ns;
@@ -130,6 +137,7 @@ module msd_tile_tb;
     if ($isunknown(count_mem[0]) || blocks < 1 || blocks > MAX_BLOCKS) begin
       fail($sformatf("case %s: block count %0d unreadable or outside 1..%0d", case_name, blocks, MAX_BLOCKS));
       finish_run();
+      wait (0);
     end
 
     $readmemh({case_dir, "blk_h0.hex"}, blk_h0);
@@ -163,8 +171,10 @@ module msd_tile_tb;
         fail($sformatf("case %s: dec.hex ends before line %0d or holds a value above 3", case_name, i + 1));
         break;
       end
-    if (errors != 0)
+    if (errors != 0) begin
       finish_run();
+      wait (0);
+    end
     $display("case %s: %0d blocks", case_name, blocks);
   endtask
 
@@ -180,6 +190,10 @@ module msd_tile_tb;
   int first_edge [0:MAX_BLOCKS-1];  // edge count at the negedge that drives smp_first
   int started = 0;
   bit reset_window = 1'b0;
+  bit checking = 1'b0;
+  int lead_cycles = 0;        // idle cycles before block 0
+  int tail_cycles = 0;        // idle cycles after the last block
+  bit stray_samples = 1'b0;   // idle cycles carry valid samples without smp_first
 
   // Inputs outside their qualifying cycle get random values, so that a tile
   // reading cfg_*, tap_h* or smp_data out of turn decides wrongly.
@@ -197,8 +211,9 @@ module msd_tile_tb;
 
   // Plays blocks 0 to count-1 from the next negedge, with cycle 0 left for
   // block 0's tap write in every mode. With stop_block >= 0 it returns at the
-  // negedge that would drive sample stop_sample of that block.
-  task automatic play(input int count, input int stop_block, input int stop_sample);
+  // negedge that would drive cycle stop_cycle of that block, counted from its
+  // smp_first, which may lie past its last sample.
+  task automatic play(input int count, input int stop_block, input int stop_cycle);
     int first_at [0:MAX_BLOCKS-1];
     int unsigned tap_writes [int];
     int t;
@@ -209,13 +224,15 @@ module msd_tile_tb;
     int sample;
     int end_at;
 
-    t = 1;
+    t = 1 + lead_cycles;
     for (int k = 0; k < count; k++) begin
       t += int'(gap_mem[k]);
       first_at[k] = t;
       t += BLOCK_SAMPLES;
     end
-    end_at = t;
+    end_at = t + tail_cycles;
+    if ((stop_block >= 0) && (first_at[stop_block] + stop_cycle >= end_at))
+      end_at = first_at[stop_block] + stop_cycle + 1;
 
     for (int k = 0; k < count; k++) begin
       low = (k == 0) ? 0 : first_at[k-1] + 1;
@@ -243,12 +260,12 @@ module msd_tile_tb;
     for (int c = 0; c < end_at; c++) begin
       @(negedge core_clk);
       drive_idle();
+      if ((stop_block >= 0) && (c == first_at[stop_block] + stop_cycle))
+        return;
       if ((block < count) && (c >= first_at[block] + BLOCK_SAMPLES))
         block++;
       if ((block < count) && (c >= first_at[block])) begin
         sample = c - first_at[block];
-        if ((block == stop_block) && (sample == stop_sample))
-          return;
         smp_valid <= 1'b1;
         smp_data <= sample_mem[block * BLOCK_SAMPLES + sample][7:0];
         if (sample == 0) begin
@@ -261,6 +278,8 @@ module msd_tile_tb;
           reset_window = 1'b0;
         end
       end
+      else if (stray_samples)
+        smp_valid <= 1'b1;
       if (tap_writes.exists(c)) begin
         tap_load <= 1'b1;
         tap_h0 <= tap_writes[c][9:0];
@@ -296,7 +315,6 @@ module msd_tile_tb;
   int dec_latency = -1;
   int grad_latency = -1;
   int block_dec_edge [0:MAX_BLOCKS-1];
-  bit checking = 1'b0;
 
   always @(negedge core_clk) begin
     if (checking) begin
@@ -315,7 +333,6 @@ module msd_tile_tb;
   task automatic check_decision();
     int block;
     int index;
-    int latency;
     logic expected_last;
 
     block = dec_count / BLOCK_DECISIONS;
@@ -338,11 +355,9 @@ module msd_tile_tb;
 
     if (index == 0) begin
       block_dec_edge[block] = edge_count;
-      latency = edge_count - first_edge[block];
-      if (dec_latency < 0)
-        dec_latency = latency;
-      else if (latency != dec_latency)
-        fail($sformatf("block %0d: first decision %0d cycles after smp_first, block 0 took %0d", block, latency, dec_latency));
+      dec_latency = edge_count - first_edge[block];
+      if (dec_latency != DECISION_LATENCY)
+        fail($sformatf("block %0d: d[32] %0d cycles after smp_first, expected %0d", block, dec_latency, DECISION_LATENCY));
     end
     else if (edge_count != block_dec_edge[block] + index)
       fail($sformatf("block %0d decision %0d at edge %0d, not on consecutive cycles after edge %0d",
@@ -351,8 +366,6 @@ module msd_tile_tb;
   endtask
 
   task automatic check_gradient();
-    int latency;
-
     if (grad_count >= blocks) begin
       fail($sformatf("edge %0d: gradient %0d beyond the case's %0d blocks", edge_count, grad_count, blocks));
       grad_count++;
@@ -363,16 +376,15 @@ module msd_tile_tb;
                      case_name, grad_count, edge_count,
                      $signed(expected_grad(0, grad_count)), $signed(expected_grad(1, grad_count)),
                      $signed(grad_h0), $signed(grad_h1)));
-    latency = edge_count - first_edge[grad_count];
-    if (grad_latency < 0)
-      grad_latency = latency;
-    else if (latency != grad_latency)
-      fail($sformatf("block %0d: gradient %0d cycles after smp_first, block 0 took %0d", grad_count, latency, grad_latency));
+    grad_latency = edge_count - first_edge[grad_count];
+    if (grad_latency != GRADIENT_LATENCY)
+      fail($sformatf("block %0d: gradient %0d cycles after smp_first, expected %0d", grad_count, grad_latency, GRADIENT_LATENCY));
     grad_count++;
   endtask
 
   // Waits for every decision and gradient, then watches a quiet stretch for
-  // anything extra.
+  // anything extra. The stretch is over 1,024 cycles long, so a sample counter
+  // that wraps while idle shows.
   task automatic drain();
     int waited;
 
@@ -385,7 +397,7 @@ module msd_tile_tb;
       fail($sformatf("case %s: %0d of %0d decisions seen", case_name, dec_count, blocks * BLOCK_DECISIONS));
     if (grad_count < blocks)
       fail($sformatf("case %s: %0d of %0d gradients seen", case_name, grad_count, blocks));
-    repeat (600) @(negedge core_clk);
+    repeat (1100) @(negedge core_clk);
   endtask
 
   // CASE CHECKS
@@ -408,6 +420,19 @@ module msd_tile_tb;
         changes++;
     if (changes < 2)
       fail($sformatf("case %s: taps change at %0d block boundaries, the run needs 2 or more", case_name, changes));
+  endtask
+
+  // The gradient stage runs behind the filter, so a block that follows with a
+  // new target shows whether it kept the old block's references.
+  task automatic require_target_changes();
+    int changes;
+
+    changes = 0;
+    for (int k = 1; k < blocks; k++)
+      if ((gap_mem[k] == 0) && ({blk_t0[k], blk_t1[k], blk_shift[k]} != {blk_t0[k-1], blk_t1[k-1], blk_shift[k-1]}))
+        changes++;
+    if (changes < 2)
+      fail($sformatf("case %s: %0d back-to-back blocks with a new target, the run needs 2 or more", case_name, changes));
   endtask
 
   // A 20-bit gradient port wraps at 2^19, so the case must reach it.
@@ -458,6 +483,8 @@ module msd_tile_tb;
       finish_run();
     end
 
+  `include "msd_tile_checks.svh"
+
   // RUNS
 
   int unsigned seed;
@@ -474,11 +501,18 @@ module msd_tile_tb;
       "back_to_back":   case_name = "tile_back_to_back";
       "tap_error":      case_name = "tile_tap_error";
       "random_cfg":     case_name = "tile_random_cfg";
-      "tap_same_cycle": case_name = "tile_random_cfg";
+      "target_steps":   case_name = "tile_target_steps";
+      "tap_same_cycle": case_name = "tile_target_steps";
+      "long_gaps":      case_name = "tile_long_gaps";
+      "silence":        case_name = "tile_silence";
       "reset_mid":      case_name = "tile_random_cfg";
+      "reset_late":     case_name = "tile_random_cfg";
+      "no_first":       case_name = "tile_long_gaps";
+      "start_state":    case_name = "tile_start_state";
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
+        wait (0);
       end
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -522,6 +556,30 @@ module msd_tile_tb;
         drain();
       end
 
+      "target_steps": begin
+        require_back_to_back();
+        require_target_changes();
+        tap_mode = TAP_RANDOM;
+        play(blocks, -1, 0);
+        drain();
+      end
+
+      // The pipeline empties in each long gap, so its clock gate closes and
+      // opens again with the same latency.
+      "long_gaps": begin
+        tap_mode = TAP_LATE;
+        play(blocks, -1, 0);
+        drain();
+      end
+
+      // With every sample 0 all paths tie, so the decisions follow from the
+      // loop's start state and the tie rule alone.
+      "silence": begin
+        tap_mode = TAP_MIDDLE;
+        play(blocks, -1, 0);
+        drain();
+      end
+
       // Block k+1's taps are written in block k's smp_first cycle, so block k
       // must still run on the taps written before it.
       "tap_same_cycle": begin
@@ -551,6 +609,15 @@ module msd_tile_tb;
         play(blocks, -1, 0);
         drain();
       end
+
+      "reset_late":
+        run_reset_late();
+
+      "no_first":
+        run_no_first();
+
+      "start_state":
+        run_start_state();
 
       default: ;
     endcase
