@@ -133,8 +133,8 @@ ring write and the core's copy                  the ring side resends the whole 
 configuration change and a block start          the block gets the copy current at its start
                                                 decision; CFG_BLOCK names the first block
                                                 with the new copy; which block it is is free
-tap write (``tap_load``) and ``smp_first`` in one  active taps take the old next taps; the write
-cycle at a tile                                 lands in the next-taps register
+``tap_load`` and ``smp_first`` in one cycle     active taps take the old next taps; the write
+                                                lands in the next-taps register
 two gradients at the LMS in one cycle           cannot happen (starts 8 cycles apart, equal
                                                 paths); each tile's gradient has its own
                                                 holding register, taken in block order

@@ -89,9 +89,11 @@ Every tile input passes one register, so the tile's rules below hold at that
 register. The latency is fixed: d[32] leaves on ``dec_valid`` at the 72nd edge
 after the edge that takes ``smp_first``, and ``grad_valid`` is high at the 11th
 edge after the edge that takes sample 575. ``dec_data`` is meaningful only with
-``dec_valid``. ``grad_h0`` and ``grad_h1`` carry the block's gradient in the
-``grad_valid`` cycle and keep it at least until the tile takes the next
-``smp_first``.
+``dec_valid``. ``grad_h0`` and ``grad_h1`` carry block b's gradient in the
+``grad_valid`` cycle and keep it until the tile takes block b+1's
+``smp_first``, so nothing is held when that comes first. After a reset they
+hold still until the first block's ``smp_first``. ``dec_last`` is never high
+without ``dec_valid``.
 
 Block registers
 ~~~~~~~~~~~~~~~
@@ -403,12 +405,12 @@ ports 5 ns and every port 5 ns in shift mode. Minimum delays are 0.
 The tile's inputs go straight into flops and its outputs come straight from
 flops. We give the top most of the cycle:
 
-=================  =====================  ==============================
-tile port          budget outside         left inside the tile
-=================  =====================  ==============================
-inputs             750 ps after the edge  1,176 - 750 - 30 - 25 - 55 = 316 ps
-outputs            800 ps before the edge 1,176 - 800 - 30 = 346 ps
-=================  =====================  ==============================
+=================  =======================  ==================================
+tile port          budget outside           left inside the tile
+=================  =======================  ==================================
+inputs             750 ps after the edge    1,176 - 750 - 30 - 25 - 55 = 316 ps
+outputs            800 ps before the edge   1,176 - 800 - 30 = 346 ps
+=================  =======================  ==================================
 
 The inside figures subtract setup uncertainty (30 ps), setup time (25 ps) and
 late derate (55 ps). 316 ps covers an input buffer and about 40 um of wire to the

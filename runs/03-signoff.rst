@@ -33,15 +33,15 @@ wrote ``runs/signoff.csv``:
 Figures
 -------
 
-======  =====  ==========  ==========  ========================
-mode    corner setup (ps)  hold (ps)   flow's own reading (ps)
-======  =====  ==========  ==========  ========================
-func    SS     +91.4       +26.2       +86.5 / +26.9
-func    TT     +190.2      +16.0       \-
-func    FF     +225.6      +9.0        +216.5 / +10.5
-shift   SS     +4750.5     +26.2       +4728.8 / +26.9
-shift   FF     +4849.6     +9.0        +4840.5 / +10.5
-======  =====  ==========  ==========  ========================
+======  ======  ==========  ==========  ========================
+mode    corner  setup (ps)  hold (ps)   flow's own reading (ps)
+======  ======  ==========  ==========  ========================
+func    SS      +91.4       +26.2       +86.5 / +26.9
+func    TT      +190.2      +16.0       \-
+func    FF      +225.6      +9.0        +216.5 / +10.5
+shift   SS      +4750.5     +26.2       +4728.8 / +26.9
+shift   FF      +4849.6     +9.0        +4840.5 / +10.5
+======  ======  ==========  ==========  ========================
 
 =============================  =============
 figure                         sign-off
