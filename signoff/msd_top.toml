@@ -27,7 +27,14 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "msd_tile"
 lef = "build/msd_tile/abstract/msd_tile.lef"
 gds = "build/msd_tile/final.gds"
-lib = { slow = "build/msd_tile/abstract/msd_tile_slow.lib", fast = "build/msd_tile/abstract/msd_tile_fast.lib" }
+lib = { slow = "build/msd_tile/abstract/msd_tile_slow.lib", fast = "build/msd_tile/abstract/msd_tile_fast.lib", typical = "build/msd_tile/abstract/msd_tile_typical.lib" }
+
+# scan ports in functional mode, 100 ps outside as the constraints set
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[inserted]]
 hold = { scan_en = 0 }

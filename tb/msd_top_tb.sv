@@ -777,11 +777,27 @@ module msd_top_tb;
     check_final_status(0, 1'b1);
   endtask
 
+  // Every block boundary on a clean channel, then on two noisy ones, where the
+  // survivors often compare close and the tie rule comes into play.
   task automatic run_boundaries();
+    string noisy [0:1];
+
+    noisy[0] = "top_noisy";
+    noisy[1] = "top_noisy_tail";
     load_case(0, "top_boundaries");
     start(0, slot_words[0]);
     drain(slot_words[0] * 2 + 4000);
     check_final_status(0, 1'b1);
+
+    for (int i = 0; i < 2; i++) begin
+      load_case(1, noisy[i]);
+      both_resets(RESET_MIN_NS, 1, 1'b0, 0);
+      ring.idle(8);
+      write_segment(1, 0);
+      core_reset(RESET_MIN_NS, 1, 1'b0, slot_words[1]);
+      drain(slot_words[1] * 2 + 4000);
+      check_final_status(1, 1'b1);
+    end
   endtask
 
   // The input runs a little slower than the tiles, so no block waits in the
@@ -812,36 +828,54 @@ module msd_top_tb;
     check_final_status(0, 1'b1);
   endtask
 
-  // The input stops after the last word of the block before the change, so
-  // that block is the last to start on the old copy. The new target is
-  // written once BLOCKS shows it started, and the next block must be the one
-  // that CFG_BLOCK names.
-  task automatic run_target_change();
+  // For every later segment the input stops after the last word of the block
+  // before it, so that block is the last to start on the old copy. The new
+  // fields are written once BLOCKS shows it started, and the next block must
+  // be the one that CFG_BLOCK names.
+  task automatic step_segments(input int slot);
     int change;
     int started;
     int cfg_block;
     realtime give_up;
 
+    for (int index = 1; index < slot_segments[slot]; index++) begin
+      change = segment_first(slot, index);
+      src_limit = block_end_word(change - 1);
+      wait_words(block_end_word(change - 1), 20000);
+      wait_started(change, 20000.0);
+      write_segment_change(slot, index);
+      check_registers($sformatf("after segment %0d was written", index));
+      ring.idle(30);
+      src_limit = slot_words[slot];
+      give_up = $realtime + 20000.0;
+      read_blocks(started, cfg_block);
+      while ((started <= change) && ($realtime < give_up))
+        read_blocks(started, cfg_block);
+      if (cfg_block != change)
+        fail($sformatf("case %s: CFG_BLOCK shows %0d after segment %0d, expected %0d (%0d blocks started)",
+                       slot_name[slot], cfg_block, index, change, started));
+      $display("case %s: CFG_BLOCK %0d with %0d blocks started", slot_name[slot], cfg_block, started);
+    end
+    drain(slot_words[slot] * 2 + 4000);
+    check_final_status(slot, 1'b1);
+  endtask
+
+  // A target change between blocks, then an LMS freeze from a later block.
+  task automatic run_target_change();
     load_case(0, "top_target_change");
+    load_case(1, "top_freeze");
     if (slot_segments[0] != 2)
       fail($sformatf("case %s: %0d segments, the run needs 2", slot_name[0], slot_segments[0]));
-    change = segment_first(0, 1);
-    start(0, block_end_word(change - 1));
-    wait_words(block_end_word(change - 1), 20000);
-    wait_started(change, 20000.0);
-    write_segment_change(0, 1);
-    check_registers("after the change");
-    ring.idle(30);
-    src_limit = slot_words[0];
-    give_up = $realtime + 20000.0;
-    read_blocks(started, cfg_block);
-    while ((started <= change) && ($realtime < give_up))
-      read_blocks(started, cfg_block);
-    if (cfg_block != change)
-      fail($sformatf("CFG_BLOCK shows %0d after the change, expected %0d (%0d blocks started)", cfg_block, change, started));
-    $display("CFG_BLOCK %0d with %0d blocks started", cfg_block, started);
-    drain(slot_words[0] * 2 + 4000);
-    check_final_status(0, 1'b1);
+    if (!segment(1, 1)[1])
+      fail($sformatf("case %s: the second segment does not freeze the LMS", slot_name[1]));
+    start(0, 0);
+    step_segments(0);
+
+    both_resets(RESET_MIN_NS, 1, 1'b0, 0);
+    ring.idle(8);
+    write_segment(1, 0);
+    core_reset(RESET_MIN_NS, 1, 1'b0, 0);
+    step_segments(1);
   endtask
 
   // A TAP_INIT write in mid-traffic must wait for the next core reset. The

@@ -1,7 +1,5 @@
 `timescale 1ns/1ps
 
-// Drives the ring input as the previous station and checks the ring output as
-// the next one. Bytes are driven and sampled at the falling edge of ring_clk.
 module ring_driver (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
@@ -12,6 +10,8 @@ module ring_driver (
   input  logic [7:0] ring_out_data
 );
 
+  // The bench is the previous station on ring_in and the next on ring_out.
+  // Bytes are driven and sampled at the falling edge of ring_clk.
   localparam int HISTORY = 64;
   localparam logic [7:0] READ = 8'h01;
   localparam logic [7:0] WRITE = 8'h02;
