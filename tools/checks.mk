@@ -133,3 +133,9 @@ check-flat:
 	    done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL:$$failed"; exit 1; fi
+
+# SRAM MODELS
+# The project's own macro models against review R7, in four states.
+.PHONY: test-sram-models
+test-sram-models:
+	$(poppy_sim) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tests/sram_model_tb.sv --top sram_model_tb
