@@ -204,3 +204,17 @@ pictures: runs/msd_tile_routed.png
 
 runs/%_routed.png: $(BUILD)/%/reports/layout.png
 	cp $< $@
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, each level's whole sign-off run,
+# the tile's first since the top reads its result, then the project's own
+# checks.
+.PHONY: signoff signoff-msd_tile signoff-msd_top
+signoff: signoff-msd_top
+	$(MAKE) checks
+
+signoff-msd_tile: gds-msd_tile abstract-msd_tile
+	signoff run signoff/msd_tile.toml -j 8
+
+signoff-msd_top: signoff-msd_tile gds-msd_top
+	signoff run signoff/msd_top.toml -j 8

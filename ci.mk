@@ -6,7 +6,7 @@
 
 SIGNOFF_CORES := 8
 
-ci: test-model test-bench test-flow
+ci: test-model test-sram-models test-bench test-flow
 
 test-model:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
