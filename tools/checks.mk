@@ -137,5 +137,10 @@ check-flat:
 # SRAM MODELS
 # The project's own macro models against review R7, in four states.
 .PHONY: test-sram-models
+# The simulator exits 0 after a BENCH FAIL, so the last line decides.
 test-sram-models:
-	$(poppy_sim) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tests/sram_model_tb.sv --top sram_model_tb
+	mkdir -p $(CHECKS)
+	$(poppy_sim) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tests/sram_model_tb.sv --top sram_model_tb \
+	    > $(CHECKS)/sram_models.log 2>&1; tail -3 $(CHECKS)/sram_models.log
+	test "$$(tail -1 $(CHECKS)/sram_models.log)" = "BENCH PASS"
+	! grep -q "BENCH FAIL" $(CHECKS)/sram_models.log
