@@ -6,6 +6,9 @@ more of both). Area is the standard-cell area without fill, decap and taps,
 and overflow is that of the final global route. Placement figures are timed
 with an ideal clock.
 
+Tile
+----
+
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
 run  record                          stage       WNS    TNS  hold   overflow  DRC    area um2
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
@@ -16,3 +19,13 @@ run  record                          stage       WNS    TNS  hold   overflow  DR
 5    ``02-strict-stages``            final       +86.5  0    +10.5  0         0      2014
 6    ``03-signoff``                  sign-off    +91.4  0    +9.0   0         0      1991
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
+
+Top level
+---------
+
+===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
+run  record                          stage       WNS     TNS  hold   overflow  DRC    area um2
+===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
+1    ``04-top-placement``, first     place       -504    \-   \-     \-        \-     \-
+2    ``04-top-placement``, second    place       +137.3  0    +10.7  \-        \-     \-
+===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
