@@ -467,6 +467,29 @@ holding register per tile and two 32-entry tables (versions, and mu with the
 freeze bit), about 5,000 cells in all. At 56% the tile's outline is 84 um by
 about 40 um, not the 60 um first planned, so the units are narrower.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen from this revision on. Both benches pass at both levels, the
+tile has a whole sign-off run, and the top places at +137 ps with no path that
+asks for more pipelining. A change to the RTL now needs a reason from a report,
+a review or a failing test, named in its commit.
+
+The outline follows from the tile's abstract at 56% starting utilization
+(39.744 x 84.0 um). A unit is 74.466 um wide (SRAM, feeder channel of 8.0 um,
+tile) and 94.032 um tall, with channels of 9.99 um across and 10.03 um up, under
+the 12 um limit:
+
+===========================  ========================
+item                         value
+===========================  ========================
+bounding box                 446.796 x 376.128 um
+notch (northeast quarter)    223.398 x 188.064 um
+area                         126,039 um2
+===========================  ========================
+
+The outline is fixed from here and never grows.
+
 Power and scan
 --------------
 
