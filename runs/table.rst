@@ -28,4 +28,8 @@ run  record                          stage       WNS     TNS  hold   overflow  D
 ===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
 1    ``04-top-placement``, first     place       -504    \-   \-     \-        \-     \-
 2    ``04-top-placement``, second    place       +137.3  0    +10.7  \-        \-     \-
+3    ``05-top-clock-tree``, first    cts         +118.8  0    +9.9   \-        \-     \-
+4    ``05-top-clock-tree``, final    cts         +111.3  0    +10.0  \-        \-     \-
+5    ``06-top-reorder-stacks``       global      -14.7   -32  -44.0  5 edges   \-     \-
+6    ``07-top-route-repair``         global      \-      \-   \-     20,000    \-     \-
 ===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
