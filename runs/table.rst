@@ -32,4 +32,5 @@ run  record                          stage       WNS     TNS  hold   overflow  D
 4    ``05-top-clock-tree``, final    cts         +111.3  0    +10.0  \-        \-     \-
 5    ``06-top-reorder-stacks``       global      -14.7   -32  -44.0  5 edges   \-     \-
 6    ``07-top-route-repair``         global      \-      \-   \-     20,000    \-     \-
+7    ``08-top-route-timing-only``    global      \-      \-   \-     21        \-     \-
 ===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
