@@ -12,7 +12,7 @@ Tile
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
 run  record                          stage       WNS    TNS  hold   overflow  DRC    area um2
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
-1    placement                       place       +57.3  0    \-     \-        \-     1935
+1    ``00-tile-placement``           place       +57.3  0    \-     \-        \-     1935
 2    ``01-clock-slew``, first tree   cts         +69.9  0    +10.0  \-        \-     1990
 3    ``01-clock-slew``, clusters 16  cts         +80.9  0    +10.0  \-        \-     1994
 4    ``02-strict-stages``            route       +86.6  0    +9.5   0         0      2001
