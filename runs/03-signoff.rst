@@ -62,3 +62,18 @@ The fast-corner hold reads 1.5 ps worse at sign-off than in the flow, within
 the flow's 10 ps margin. The ASAP7 LVS traces metal and vias to the cells'
 pins and extracts no device. The kit has no antenna rules, so the antenna
 check did not apply.
+
+Repeat on the frozen RTL
+------------------------
+
+The whole run was repeated with ``--record`` on the tree of commit 654816e,
+after the bench and the layout hooks had changed. The layout rebuilt to the
+same GDS and views, and the verdict and figures are unchanged:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 184 s
+   PASS  gatesim      24 of 24 items passed, 242 s
+   PASS  drc          3 of 3 items passed, 325 s
+   PASS  mutants      2 of 2 items passed, 360 s
+   SIGNOFF PASS msd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
