@@ -12,6 +12,10 @@ LAYPNR_ALLOW :=
 # at every global route.
 $(BUILD)/msd_top/%: private LAYPNR_ALLOW = GRT-0041
 
+# A stage that every level runs alike has one script in flow/, which a level's
+# own script of the same name replaces.
+stage_script = $(firstword $(wildcard $($*_FLOW)/$(1).tcl) flow/$(1).tcl)
+
 level_env = DESIGN_TOP=$($*_TOP) FLOW_DIR=$($*_FLOW) \
     RESULT_DIR=$(BUILD)/$* REPORT_DIR=$(BUILD)/$*/reports THREADS=$(THREADS) \
     TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" RC_SCRIPT=$(RC_SCRIPT) TRACKS_SCRIPT=$(TRACKS_SCRIPT)
@@ -33,7 +37,7 @@ endef
 define lay_out
 	mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
 	env $(level_env) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SDC_FILE=$(2) SDC_SHIFT=$($*_SDC_SHIFT) RC_RULES=$(RC_RULES) \
-	    DONT_USE="$(LAYOUT_DONT_USE)" STAGE=$(1) STAGE_SCRIPT=$($*_FLOW)/$(1).tcl TMPDIR=/tmp \
+	    DONT_USE="$(LAYOUT_DONT_USE)" STAGE=$(1) STAGE_SCRIPT=$(call stage_script,$(1)) TMPDIR=/tmp \
 	    $(LAYPNR) -threads $(THREADS) -no_splash -no_init --no-guess $(if $(LAYPNR_ALLOW),--allow $(LAYPNR_ALLOW)) \
 	    --run-record $(BUILD)/$*/reports/$(1).run.json -log $(BUILD)/$*/logs/$(1).log -exit tools/layout_stage.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/$*/logs/$(1).log; exit 1; }
