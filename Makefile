@@ -119,13 +119,13 @@ $(BUILD)/%/stamps/route: $(BUILD)/%/cts.odb $$($$*_FLOW)/route.tcl $(timing_inpu
 $(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco
 	$(call lay_out,eco,$($*_SDC_FUNC))
 
-$(BUILD)/%/stamps/eco: $(BUILD)/%/route.odb $$($$*_FLOW)/eco.tcl $(timing_inputs) FORCE
+$(BUILD)/%/stamps/eco: $(BUILD)/%/route.odb $$(call stage_script,eco) $(timing_inputs) FORCE
 	$(call stamp,$(call lay_out,eco,$($*_SDC_FUNC)))
 
 $(BUILD)/%/fill.odb: $(BUILD)/%/stamps/fill
 	$(call lay_out,fill,$($*_SDC_FUNC))
 
-$(BUILD)/%/stamps/fill: $(BUILD)/%/eco.odb $$($$*_FLOW)/fill.tcl $(timing_inputs) FORCE
+$(BUILD)/%/stamps/fill: $(BUILD)/%/eco.odb $$(call stage_script,fill) $(timing_inputs) FORCE
 	$(call stamp,$(call lay_out,fill,$($*_SDC_FUNC)))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final
