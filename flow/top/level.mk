@@ -78,3 +78,6 @@ $(BUILD)/msd_tile/stamps/abstract_typical: $(msd_top_TILE_VIEWS) flow/tile/abstr
 $(BUILD)/msd_top/final.gds $(BUILD)/msd_top/stamps/gds: private KIT_GDS += $(BUILD)/msd_tile/final.gds
 $(BUILD)/msd_top/final.gds: export LEF_VIEW_CELLS = fakeram_256x128 fakeram_256x64
 $(BUILD)/msd_top/stamps/gds: $(msd_top_TILE_VIEWS)
+
+# Every run of the top's sign-off reads that view, the early one too.
+early-msd_top signoff-msd_top: $(msd_top_TILE_TYPICAL_LIB)
