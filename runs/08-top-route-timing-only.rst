@@ -29,6 +29,13 @@ placer had packed them at its east end next to that column. The column stayed
 over capacity (21 edges before any repair), so the pins are not its cause and
 that change was taken back.
 
-Open. The cause of the column at x = 222.6 um is not found yet. The stage's
+The column lies exactly at the east edge of region S's fence (x = 223.4 um),
+where 520 flops of the scheduler, the LMS and the reorder logic stand within
+15 um of the edge, pulled toward the six tiles east of the region. A third run
+widened the fence by 4 um into the free strip up to the next SRAM's row halo.
+Its clock tree then left 788 clock pins over 60 ps, so the stage stopped before
+routing and the change was taken back.
+
+Open. The pile-up at the fence edge is the likely cause, but no fix is proved. The stage's
 bound of 10 overflowed edges stays, detailed routing was not started, and the
 top has no routed database, GDS or sign-off run.
