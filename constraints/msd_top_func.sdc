@@ -64,13 +64,15 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[16]}]
 # data is stable. The bound of one core period keeps the skew between bits of a
 # set well below the two core cycles the synchronizer takes. Hold across the
 # asynchronous clocks has no meaning.
-set synchronizers [get_cells *_sync.stage*]
-set config_receivers [get_cells *config_core*]
-set status_receivers [get_cells *report_ring*]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [concat $synchronizers $config_receivers]
-set_false_path -hold -from [get_clocks ring_clk] -to [concat $synchronizers $config_receivers] ;# asynchronous
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [concat $synchronizers $status_receivers] ;# as above
-set_false_path -hold -from [get_clocks core_clk] -to [concat $synchronizers $status_receivers] ;# asynchronous
+# Each bound names only the registers of the receiving clock, so that no
+# exception covers a path inside one clock, the scan path into a first stage
+# included.
+set core_receivers [get_cells {*u_config_req_sync.stage* *u_status_ack_sync.stage* *config_core*}]
+set ring_receivers [get_cells {*u_config_ack_sync.stage* *u_status_req_sync.stage* *report_ring*}]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_receivers
+set_false_path -hold -from [get_clocks ring_clk] -to $core_receivers ;# asynchronous
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_receivers ;# as above
+set_false_path -hold -from [get_clocks core_clk] -to $ring_receivers ;# asynchronous
 
 # RESETS
 # Both reset pins are asynchronous and enter only the first stages of the
