@@ -40,7 +40,7 @@ Closed:
 
 - Specification, model and RTL at full size, with `NUM_TILES` = 16. The RTL is
   frozen, and the outline is fixed (`doc/plan.rst`, RTL freeze and outline).
-- Both benches pass against the model's vectors, and their mutant checks pass
+- Both benches pass against the model's vectors, and their coverage and mutant checks pass
   at both levels. The SRAM model bench passes and fails on the kit's models.
 - `msd_tile`: RTL to GDS, and a whole `signoff run` gives SIGNOFF PASS
   (`runs/03-signoff.rst`).
