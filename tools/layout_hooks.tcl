@@ -28,3 +28,20 @@ proc repair_routed_design {hold_margin rules bottom_layer top_layer} {
     repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
         -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
+
+# GLOBAL ROUTE WITH ITS OVERFLOW
+# Runs the global router and returns the total overflow of its final
+# congestion report. The router writes its congestion report file only when
+# a route ends over capacity, so a file would stay from an earlier run; the
+# figure is read from the router's own final table instead, and a missing
+# table is an error. The router prints that table only when verbose.
+proc global_route_overflow {args} {
+    with_output_to_variable text {global_route -verbose {*}$args}
+    puts -nonewline $text
+    set final [string first "Final congestion report" $text]
+    if {$final < 0 || ![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} \
+            [string range $text $final end] -> overflow]} {
+        error "the global router printed no final congestion report"
+    }
+    return $overflow
+}
