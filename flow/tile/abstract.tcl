@@ -18,6 +18,10 @@ read_spef $results/final.spef
 
 # VIEWS
 write_timing_model -library_name ${top}_$corner -cell_name $top $results/abstract/${top}_$corner.lib
+# The LEF keeps the exact shapes within a micron of the edge and closes the
+# rest. With the shapes grown to merge, as by default, the tile's own wire
+# behind each cfg_t0[7] pin stood 24 nm from the pin in the view, and the
+# top's router left a spacing fault there at every tile.
 if {$corner eq "slow"} {
-    write_abstract_lef $results/abstract/$top.lef
+    write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $results/abstract/$top.lef
 }

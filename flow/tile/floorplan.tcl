@@ -70,7 +70,7 @@ foreach group $pin_groups {
     set_io_pin_constraint -pin_names $names -region $pin_edge:$low-$high
 }
 set closed_edges [lsearch -all -inline -not -exact {top bottom left right} $pin_edge]
-place_pins -hor_layers $pin_layer -ver_layers $strap_layer \
+place_pins -hor_layers $pin_layer -ver_layers $strap_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks \
     {*}[concat {*}[lmap edge $closed_edges { list -exclude $edge:* }]]
 
 # LOOP REGION

@@ -13,8 +13,12 @@ set core_margin 0.216                  ;# east and west, so that no rail reaches
 # leaves at the north end.
 set pin_layer M4
 set pin_edge left
+# Pins stand at least four M4 tracks apart. At two, as the pin placer had
+# them, the inputs packed 22 pins into 2.6 um, and the top's router left 34
+# shorts on M3 beside them in the feeder channels, at every tile column.
+set pin_spacing_tracks 4
 set pin_groups {
-    {70 80 {smp_* tap_* cfg_*}}
+    {66 80 {smp_* tap_* cfg_*}}
     {40 44 {core_clk core_rst_n scan_en}}
     {8 20 {dec_* grad_*}}
     {2 4 {scan_in}}
