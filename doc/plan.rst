@@ -415,7 +415,7 @@ outputs            800 ps before the edge   1,176 - 800 - 30 = 346 ps
 The inside figures subtract setup uncertainty (30 ps), setup time (25 ps) and
 late derate (55 ps). 316 ps covers an input buffer and about 40 um of wire to the
 flop, and 346 ps covers the clock-to-output of 94 ps and an output buffer. The
-top's tap write then has 750 ps from its register in region S to the farthest
+top's tap write then has 750 ps from its register in region W to the farthest
 tile pin, against about 700 ps estimated with repeaters on M6 and M7 (review
 R13).
 
@@ -434,10 +434,20 @@ and 6 columns with 10 um channels, rows 0 and 1 across the full width and rows 2
 and 3 in the west half. That gives 18 places for 16 tiles and two top regions:
 
 - region W, column 0 of row 1, on the west edge: sample pins, ``core_clk``, the
-  splitter and write bus root, the ring station, the reset synchronizers;
+  splitter and write bus root, the ring station, the reset synchronizers, and
+  the LMS;
 - region S, column 2 of row 0, on the south edge: the four reorder SRAMs in two
-  stacks of two, the reorder logic, the scheduler and the LMS, with the ``dec_*``
-  pins below it.
+  stacks of two, the reorder logic and the scheduler, with the ``dec_*`` pins
+  below it.
+
+The LMS was first planned in region S. There the region's registers alone
+took 1,807 um2 of its 3,924 um2 of free rows, and with their logic it would
+have been 85% full: the placer pushed the logic into the channels around it
+and the registers against its edges, and detailed routing failed at its
+corners. Region W used 640 um2 of its 7,002 um2. The gradients leave a tile
+800 ps before the edge, so the farthest tile reaches region W easily, and the
+tap write's farthest tile (tile 4, about 420 um) is about as far from region W
+as tile 13 was from region S.
 
 The notch in the northeast quarter is the equalizer's SRAM field. Tiles use M1
 to M5 and have all pins on M4 on their west edge. The top routes M1 to M7, its

@@ -147,6 +147,13 @@ foreach entry $sram_pins {
 }
 global_connect
 
+# SCAN ORDER
+source $::env(FLOW_DIR)/scan_common.tcl
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
+# TREE BUFFERS INTO THEIR REGIONS
+settle_clock_buffers
+
 # PORT BUDGETS
 # The constraints are read again on the built tree, so that the port delays
 # count from the mean clock arrival at the registers.
@@ -161,7 +168,9 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 settle_regions
 detailed_placement
 check_placement

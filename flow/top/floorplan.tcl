@@ -72,6 +72,23 @@ set notch_x [expr {3 * $pitch_x}]
 set notch_y [expr {2 * $pitch_y}]
 set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 initialize_floorplan -site $placement_site -die_area $outline -core_area $outline
+
+# The rows fill the outline, and the highest ends 18 nm below its top edge, so
+# that its M2 rail's end at the notch broke the end-of-line keep-out against
+# the outline's corner (the router's cell check). Rows within one row height
+# of the top edge go.
+set top_edge [ord::microns_to_dbu $die_height]
+set dropped 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $top_edge - ([$box yMax] - [$box yMin])} {
+        odb::dbRow_destroy $row
+        incr dropped
+    }
+}
+if {$dropped == 0} {
+    error "no row within a row height of the top edge, so the rule above is out of date"
+}
 source $::env(TRACKS_SCRIPT)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -108,7 +125,9 @@ if {$tile_count < 12 || $tile_count > 16 || [llength $overlap_rams] != $tile_cou
 }
 
 # Tile k and the SRAM of feeder k share unit place k. The SRAM is mirrored so
-# that its pins face the feeder channel and the tile's pins across it.
+# that its pins face the feeder channel and the tile's pins across it. A tile
+# stands on its own track grid (settings), so its feeder channel is up to one
+# grid step wider than the plain offset.
 set taken {}
 foreach inst [concat $tiles $overlap_rams] {
     set index [index_of $inst]
@@ -119,7 +138,7 @@ foreach inst [concat $tiles $overlap_rams] {
     dict set taken $master,$index 1
     lassign [unit_origin [lindex $tile_places $index]] x y
     if {$master eq $tile_master} {
-        place_fixed $inst [expr {$x + $tile_offset}] $y R0
+        place_fixed $inst [snap_up [expr {$x + $tile_offset}] $tile_grid_x] $y R0
     } else {
         place_fixed $inst $x $y MY
     }
@@ -130,7 +149,8 @@ foreach inst [concat $tiles $overlap_rams] {
 # 3 mirrored in the east stack with their pins east. The logic then lies on
 # both sides, each open to a unit channel. With the stacks at the region's
 # edges, facing each other, the logic between them had 4,245 tracks out of
-# its 31 um gap for 5,924 nets, and global routing overflowed.
+# its 31 um gap for 5,924 nets, and global routing overflowed. The banks of a
+# stack stand a gap apart, and so do the two stacks (settings).
 lassign [unit_origin $region_s_place] x y
 set middle [snap_up [expr {$x + $unit_width / 2 - $bank_width}] $site_width]
 foreach inst $reorder_rams {
@@ -139,11 +159,11 @@ foreach inst $reorder_rams {
         error "reorder SRAM [$inst getName] has bank $bank, which is out of range or taken"
     }
     dict set taken bank,$bank 1
-    set level [expr {$y + ($bank % 2) * $bank_height}]
+    set level [expr {$y - $stack_gap / 2 + ($bank % 2) * ($bank_height + $stack_gap)}]
     if {$bank < 2} {
-        place_fixed $inst $middle $level R0
+        place_fixed $inst [expr {$middle - $stack_gap_x / 2}] $level R0
     } else {
-        place_fixed $inst [expr {$middle + $bank_width}] $level MY
+        place_fixed $inst [expr {$middle + $bank_width + $stack_gap_x / 2}] $level MY
     }
 }
 

@@ -43,3 +43,83 @@ proc settle_regions {} {
     }
     puts "regions: $left cells left a region they were not placed in, $joined joined the one they were"
 }
+
+# The tree builder legalizes its buffers outside every region, since they
+# belong to no group. All 663 buffers of region S's tree stood in the two
+# channels just outside its fence, 307 of them in one column at its east
+# edge, and their nets crossed the fence edge there: that column was the
+# global route's overflow. Each tree buffer whose loads lie mostly in one
+# region joins that region and moves to the centre of its loads, from the
+# leaves up, so that legalization places it among its registers. A buffer
+# that a clock port drives keeps its place.
+proc settle_clock_buffers {} {
+    set block [ord::get_db_block]
+    set pending {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isFixed]} continue
+        # A root buffer stays beside its clock port.
+        set input_net [[lindex [lmap iterm [$inst getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+        if {$input_net ne "NULL" && [llength [$input_net getBTerms]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                dict set pending $inst [$iterm getNet]
+            }
+        }
+    }
+    set joined 0
+    set tree_buffers [dict size $pending]
+    set progress 1
+    while {$progress && [dict size $pending]} {
+        set progress 0
+        dict for {inst net} $pending {
+            set counts [dict create]
+            set loads 0
+            set x_sum 0.0
+            set y_sum 0.0
+            set ready 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                if {[dict exists $pending $load]} {
+                    set ready 0
+                    break
+                }
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} continue
+                dict incr counts [$load getGroup]
+                incr loads
+                set x_sum [expr {$x_sum + $x}]
+                set y_sum [expr {$y_sum + $y}]
+            }
+            if {!$ready} continue
+            dict unset pending $inst
+            set progress 1
+            if {$loads == 0} continue
+            set best NULL
+            set best_count 0
+            dict for {group count} $counts {
+                if {$count > $best_count} {
+                    set best $group
+                    set best_count $count
+                }
+            }
+            if {$best eq "NULL" || 2 * $best_count <= $loads} continue
+            set master [$inst getMaster]
+            $inst setLocation [expr {round($x_sum / $loads - [$master getWidth] / 2.0)}] \
+                [expr {round($y_sum / $loads - [$master getHeight] / 2.0)}]
+            $inst setPlacementStatus PLACED
+            if {[$inst getGroup] ne $best} {
+                if {[$inst getGroup] ne "NULL"} {
+                    [$inst getGroup] removeInst $inst
+                }
+                $best addInst $inst
+                incr joined
+            }
+        }
+    }
+    if {[dict size $pending]} {
+        error "clock buffers left unsettled in a loop: [lmap inst [dict keys $pending] { $inst getName }]"
+    }
+    puts "clock buffers: $joined of $tree_buffers tree buffers joined the region of their loads"
+}

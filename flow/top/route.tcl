@@ -13,24 +13,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 
 # GLOBAL ROUTE
-set overflow_edge_limit 10
+# Detailed routing starts only from global routes with no gcell edge over
+# capacity, before and after the repair.
+set overflow_limit 0
 
-# A few gcell edges in the unit channel east of region S, where the decision
-# and gradient wires of the eastern tiles cross, stay one track short however
-# long the router works. The route goes on with those and fails on any wider
-# overflow, and the detailed router detours round them.
-proc overflow_edges {report} {
-    set file [open $report]
-    set edges [regexp -all {violation type} [read $file]]
-    close $file
-    return $edges
-}
-
-global_route -verbose -allow_congestion -congestion_report_file $reports/route_congestion.rpt
-set overflow [overflow_edges $reports/route_congestion.rpt]
-puts "global route: $overflow gcell edges over capacity"
-if {$overflow > $overflow_edge_limit} {
-    error "global route leaves $overflow gcell edges over capacity, see $reports/route_congestion.rpt"
+set overflow [global_route_overflow -allow_congestion -congestion_report_file $reports/route_congestion.rpt]
+puts "global route: overflow $overflow"
+if {$overflow > $overflow_limit} {
+    error "global route ends with overflow $overflow, see $reports/route_congestion.rpt"
 }
 
 # REPAIR ON GLOBAL ROUTES
@@ -40,16 +30,17 @@ if {$overflow > $overflow_edge_limit} {
 estimate_parasitics -global_routing
 report_scenes $reports/route_global_scenes.txt
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 global_route -start_incremental
 settle_regions
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+set overflow [global_route_overflow -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt]
 check_placement
-set overflow [overflow_edges $reports/route_congestion_repaired.rpt]
-puts "global route after repair: $overflow gcell edges over capacity"
-if {$overflow > $overflow_edge_limit} {
-    error "global route leaves $overflow gcell edges over capacity after repair"
+puts "global route after repair: overflow $overflow"
+if {$overflow > $overflow_limit} {
+    error "global route ends with overflow $overflow after repair, see $reports/route_congestion_repaired.rpt"
 }
 
 # The detailed route takes most of the run, so it starts only on global routes

@@ -1,21 +1,6 @@
-# POSITIONS
-proc centre_of {object} {
-    lassign [$object getAvgXY] found x y
-    if {!$found} {
-        error "no position for [[$object getInst] getName]/[[$object getMTerm] getName]"
-    }
-    list $x $y
-}
+source $::env(FLOW_DIR)/scan_common.tcl
 
-proc port_centre {name} {
-    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc distance {first second} {
-    expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
-}
-
+# CHAINS
 # Builds a chain backwards from its end, always taking the nearest flop left,
 # and returns it in shift order. The first flop taken must not be in barred.
 proc order_chain {flops end {barred {}}} {
@@ -61,17 +46,6 @@ proc link_chain {flops input} {
     return $net
 }
 
-# FLOPS BY DOMAIN
-proc scan_flops {clock} {
-    set flops {}
-    foreach cell [all_registers -clock $clock -cells] {
-        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lappend flops $inst
-        }
-    }
-    return $flops
-}
 
 set core_flops [scan_flops core_clk]
 set ring_flops [scan_flops ring_clk]
@@ -120,26 +94,6 @@ foreach candidate [lsort -integer -index 1 $candidates] {
     }
 }
 
-# Whether a net reaches a tile pin, directly or through buffers and inverters.
-proc reaches_tile {net} {
-    global tile_master
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {$master eq $tile_master} {
-                return 1
-            }
-            if {[regexp {^(BUF|INV)} $master]} {
-                lappend nets [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-    return 0
-}
 
 set feeding_tiles [lmap flop $core_flops {
     set net [[$flop findITerm QN] getNet]

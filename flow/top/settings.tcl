@@ -8,6 +8,21 @@ set feeder_channel 8.0                 ;# between the SRAM's pins and the tile's
 set unit_channel 10.0                  ;# between units and between rows
 set channel_limit 12.0                 ;# widest plain channel that the specification allows
 set row_halo 1.0                       ;# rows kept off every macro edge
+
+# A tile's x is a multiple of the least common multiple of the site width and
+# the M3 and M5 track pitches, 0.432 um, as at its own origin, so that its
+# pins meet the top's tracks as they met its own. Off that grid, the router
+# left shorts and spacing faults at the M4 pins of the tiles in columns 0, 1
+# and 4.
+set tile_grid_x 0.432
+
+# The two banks of a reorder stack abutted, and a bank's lowest M4 pin then
+# stood 48 nm from the obstruction of the bank below, which the router
+# reported as a spacing fault at both stacks. The gap is whole M4 tracks.
+set stack_gap 0.96
+# The two stacks stood back to back, and the router's cell check found their
+# obstructions meeting. They stand 20 sites apart.
+set stack_gap_x 1.08
 set tile_master msd_tile
 set overlap_master fakeram_256x128
 set reorder_master fakeram_256x64
@@ -22,9 +37,18 @@ set tile_places {
 }
 set region_w_place {1 0}
 set region_s_place {0 2}
+#
+# The LMS stands in region W, not in region S as first planned. Region S's
+# registers alone took 1,807 um2 of its 3,924 um2 of free rows, and with their
+# logic it would have been 85% full, so the placer pushed its logic into the
+# channels around it and its registers against its fence; detailed routing
+# then failed at the fence's corners. Region W used 640 um2 of 7,002. The
+# tile's outputs have 800 ps outside, so the gradients reach region W from the
+# farthest tile easily, and the tap write's farthest tile is about as far from
+# region W as it was from region S.
 set region_w_modules {u_splitter u_ring_station u_control_regs u_core_reset u_core_reset_ring
-    u_ring_reset u_ring_reset_core}
-set region_s_modules {u_scheduler u_lms u_reorder}
+    u_ring_reset u_ring_reset_core u_lms}
+set region_s_modules {u_scheduler u_reorder}
 set feeder_module g_feeder
 
 # PINS
@@ -94,6 +118,11 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin 20
 set hold_margin 10
 set global_route_slack_floor -30
+
+# Hold repair may take the kit's delay cells, which the library's general bar
+# on the weakest cells keeps from every other repair. With buffers alone, the
+# first tree's hold repair took 5,263 cells.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # FILL
 set fill_cells {}
