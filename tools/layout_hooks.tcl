@@ -23,9 +23,15 @@ proc extract_for_timing {{rules {}}} {
 }
 
 # REPAIR ON THE ROUTED DESIGN
-# Repairs setup and hold, then routes the changed nets again incrementally.
+# Repairs setup and hold, then routes the changed nets again incrementally. A
+# level whose ECO sets ::routed_repair_setup_margin (ps) asks the repair to
+# keep that much setup slack as well.
 proc repair_routed_design {hold_margin rules bottom_layer top_layer} {
-    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+    set margin {}
+    if {[info exists ::routed_repair_setup_margin]} {
+        set margin [list -setup_margin $::routed_repair_setup_margin]
+    }
+    repair_routed_timing -hold_margin $hold_margin {*}$margin -extract_args [list -ext_model_file $rules] \
         -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
 
@@ -44,4 +50,23 @@ proc global_route_overflow {args} {
         error "the global router printed no final congestion report"
     }
     return $overflow
+}
+
+# DESIGN RULES ON THE ROUTED LAYOUT
+# Checks the whole routed layout against the rules as the router does and
+# returns the number of violations and the nets that they name. A report that
+# cannot be read is an error.
+proc check_routed_rules {report} {
+    drt::check_drc -output_file $report
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set count [regexp -all -line {^violation type:} $text]
+    set nets {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni $nets} {
+            lappend nets $name
+        }
+    }
+    list $count $nets
 }
