@@ -147,21 +147,19 @@ define stream_out
 	env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CELL_GDS="$(KIT_GDS)" LAYER_FILE=$(KIT_LAYERS) \
 	    DEF_FILE=$(BUILD)/$*/final.def TOP=$($*_TOP) GDS_FILE=$@ \
 	    klayout -zz -r scripts/merge_gds.py > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
-	env GDS_FILE=$@ COLOUR_FILE=$(KIT_COLOURS) PICTURE_FILE=$(BUILD)/$*/reports/layout.png \
-	    klayout -zz -r scripts/layout_picture.py > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
 endef
 
 $(BUILD)/%/final.gds: $(BUILD)/%/stamps/gds
 	$(stream_out)
 
-$(BUILD)/%/stamps/gds: $(BUILD)/%/final.def scripts/merge_gds.py scripts/layout_picture.py FORCE
+$(BUILD)/%/stamps/gds: $(BUILD)/%/final.def scripts/merge_gds.py FORCE
 	$(call stamp,$(stream_out))
 
 # VIEWS AND PROOF
 $(BUILD)/%/abstract/views.txt: $(BUILD)/%/stamps/abstract
 	$(abstract_views)
 
-$(BUILD)/%/stamps/abstract: $(BUILD)/%/final.odb $(BUILD)/%/final.spef $$($$*_FLOW)/abstract.tcl $$($$*_FLOW)/settings.tcl $$($$*_SDC_FUNC) FORCE
+$(BUILD)/%/stamps/abstract: $(BUILD)/%/final.odb $(BUILD)/%/final.spef $$($$*_FLOW)/abstract.tcl scripts/pin_view.py $$($$*_FLOW)/settings.tcl $$($$*_SDC_FUNC) FORCE
 	$(call stamp,$(abstract_views))
 
 $(BUILD)/%/equivalence/pass: $(BUILD)/%/stamps/equivalence
@@ -199,11 +197,16 @@ runs/%_placed.png: $(BUILD)/%/place.def scripts/def_picture.tcl
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/def_picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
 
-# Routed layouts drawn from the GDS by the final stage.
-pictures: runs/msd_tile_routed.png
+# Routed layouts drawn from the GDS, with each level's signal metals.
+pictures: runs/msd_tile_routed.png runs/msd_top_routed.png
+PICTURE_SIZE_msd_tile := 500 1000
+PICTURE_SIZE_msd_top := 1000 850
+TOP_LAYER_msd_tile := 5
+TOP_LAYER_msd_top := 7
 
-runs/%_routed.png: $(BUILD)/%/reports/layout.png
-	cp $< $@
+runs/%_routed.png: $(BUILD)/%/final.gds scripts/layout_picture.py
+	env GDS_FILE=$< COLOUR_FILE=$(KIT_COLOURS) PICTURE_FILE=$@ PICTURE_SIZE="$(PICTURE_SIZE_$*)" TOP_LAYER=$(TOP_LAYER_$*) \
+	    klayout -zz -r scripts/layout_picture.py > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, each level's whole sign-off run,

@@ -36,11 +36,14 @@ modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
+# A tile's scan input is rewired to the end of its top chain. With scan_en at 0
+# it reaches only the unselected input of the tile's first scan mux, which the
+# tile's own equivalence and RTL checks prove, so it is held in the top's.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "msd_tile/scan_in" = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "the 17 scan chains are stitched by location after the first global placement"
+reason = "the 17 scan chains are stitched by location after the first global placement, and each ends in its tile's scan input"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -21,7 +21,12 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $results/abstrac
 # The LEF keeps the exact shapes within a micron of the edge and closes the
 # rest. With the shapes grown to merge, as by default, the tile's own wire
 # behind each cfg_t0[7] pin stood 24 nm from the pin in the view, and the
-# top's router left a spacing fault there at every tile.
+# top's router left a spacing fault there at every tile. With exact shapes,
+# the wire that leaves each pin stub overlaps it as an obstruction, and the
+# top's sign-off read it as another net at the pin's line end (346 markers in
+# one strip), so pin_view.py joins that wire to its pin.
+set edge_band 1.0
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $results/abstract/$top.lef
+    write_abstract_lef -bloat_factor 0 -edge_detail $edge_band $results/abstract/${top}_raw.lef
+    puts [exec python3 scripts/pin_view.py --band $edge_band $results/abstract/${top}_raw.lef $results/abstract/$top.lef]
 }

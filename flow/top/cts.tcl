@@ -151,6 +151,26 @@ global_connect
 source $::env(FLOW_DIR)/scan_common.tcl
 source $::env(FLOW_DIR)/scan_reorder.tcl
 
+# ROOT BUFFERS BESIDE THEIR PORTS
+# The tree builder put core_clk's root buffer 74 um from the port, and the
+# port's driver (BUFx4 in the constraints) then reached it at 66 ps, over the
+# clock-pin limit. Each root buffer moves to its port, and the strong root
+# drives the long wire instead.
+foreach clock {core_clk ring_clk} {
+    set bterm [$block findBTerm $clock]
+    lassign [port_centre $clock] port_x port_y
+    foreach iterm [[$bterm getNet] getITerms] {
+        set root [$iterm getInst]
+        set master [$root getMaster]
+        set die [$block getDieArea]
+        set x [expr {min(max($port_x - [$master getWidth] / 2, [$die xMin]), [$die xMax] - [$master getWidth])}]
+        set y [expr {min(max($port_y - [$master getHeight] / 2, [$die yMin]), [$die yMax] - [$master getHeight])}]
+        $root setLocation $x $y
+        $root setPlacementStatus PLACED
+        puts "clock root [$root getName] moved beside port $clock"
+    }
+}
+
 # TREE BUFFERS INTO THEIR REGIONS
 settle_clock_buffers
 

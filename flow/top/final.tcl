@@ -26,6 +26,10 @@ extract_parasitics
 write_spef $results/final.spef
 read_spef $results/final.spef
 
+# The first timing update prints the estimator's notes, which would otherwise
+# land in the constraints check's report, so the scenes are timed first.
+report_scenes $reports/final_scenes.txt
+
 # CHECKS
 check_placement
 check_supplies
@@ -36,7 +40,6 @@ check_clock_slew $reports/final_clock_slew.txt $clock_pin_slew_limit
 detailed_route -check_only -output_drc $reports/final_drc.rpt
 
 # REPORTS
-report_scenes $reports/final_scenes.txt
 report_clock_skew > $reports/final_clock.txt
 report_clock_latency >> $reports/final_clock.txt
 foreach scene [dict keys $scenes] {

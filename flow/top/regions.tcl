@@ -50,17 +50,43 @@ proc settle_regions {} {
 # edge, and their nets crossed the fence edge there: that column was the
 # global route's overflow. Each tree buffer whose loads lie mostly in one
 # region joins that region and moves to the centre of its loads, from the
-# leaves up, so that legalization places it among its registers. A buffer
-# that a clock port drives keeps its place.
+# leaves up, so that legalization places it among its registers. The two
+# levels next to the clock port keep their places: moved, the wire from the
+# root to the next level broke the 60 ps clock-pin slew.
+# How many tree buffers stand between a buffer and its clock port: 0 for the
+# root, which the port drives.
+proc tree_depth {inst} {
+    set depth 0
+    while {$depth < 3} {
+        set input [lindex [lmap iterm [$inst getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        set net [$input getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return $depth
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return $depth
+        }
+        set inst $driver
+        incr depth
+    }
+    return $depth
+}
+
 proc settle_clock_buffers {} {
     set block [ord::get_db_block]
     set pending {}
     foreach inst [$block getInsts] {
         if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isFixed]} continue
-        # A root buffer stays beside its clock port.
-        set input_net [[lindex [lmap iterm [$inst getITerms] {
-            expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
-        if {$input_net ne "NULL" && [llength [$input_net getBTerms]]} continue
+        # The root buffer and the buffers that it drives stay where the tree
+        # builder put them, between the clock port and the regions.
+        if {[tree_depth $inst] < 2} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
                 dict set pending $inst [$iterm getNet]
