@@ -75,5 +75,9 @@ for info in layout.layer_infos():
 for cell in [layout.cell(index) for index in layout.each_top_cell()]:
     if cell.name != top_name:
         cell.prune_cell()
-layout.write(os.environ["GDS_FILE"])
+# Without time stamps the same layout streams to the same bytes, so that a
+# level's sign-off record stays valid when its GDS is streamed again.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(os.environ["GDS_FILE"], save_options)
 print(f"merge: {top_name} with {len(used)} cell layouts, written to {os.environ['GDS_FILE']}")
