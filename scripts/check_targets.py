@@ -77,8 +77,10 @@ def start_utilization(results, floorplan):
 # A channel is the gap between two macros that face each other along a row or
 # a column with no macro between them. Macros that share a logic region face
 # each other across that region's logic, which is no channel. Where a logic
-# region lies between two macros outside it, the part that it covers is left
-# out, and what is left must be plain and narrow.
+# region lies between two macros, whether or not it holds one of them, the
+# part that it covers is left out, and what is left must be plain and narrow.
+# (Region S's reorder SRAMs face the next unit's SRAM across 20 um of region
+# S's logic and a 5 um channel.)
 def inside(box, region):
     x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
     return any(area[0] <= x <= area[2] and area[1] <= y <= area[3] for area in region["boxes"])
@@ -138,9 +140,8 @@ def channels(results, top):
                 if any(inside(first["box"], region) and inside(second["box"], region) for region in holding):
                     within += 1
                     continue
-                outside = [region for region in regions if region not in holding]
                 gap = max(0.0, high - low)
-                plain = gap - covered_length(low, high, band_low, band_high, axis, outside)
+                plain = gap - covered_length(low, high, band_low, band_high, axis, regions)
                 found.append((plain, gap, "east" if axis == 0 else "north", first["name"], second["name"]))
     if not found:
         raise CheckError(f"no channel between macros in {top['def']}")
