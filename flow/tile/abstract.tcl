@@ -24,9 +24,13 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $results/abstrac
 # top's router left a spacing fault there at every tile. With exact shapes,
 # the wire that leaves each pin stub overlaps it as an obstruction, and the
 # top's sign-off read it as another net at the pin's line end (346 markers in
-# one strip), so pin_view.py joins that wire to its pin.
+# one strip), so pin_view.py joins that wire to its pin. The view has no via
+# cuts, and the top's GDS broke the V4 spacing where the top dropped a via on
+# a pin stub beside the tile's own, so pin_view.py adds the tile's cuts in the
+# band from its routed DEF.
 set edge_band 1.0
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_factor 0 -edge_detail $edge_band $results/abstract/${top}_raw.lef
-    puts [exec python3 scripts/pin_view.py --band $edge_band $results/abstract/${top}_raw.lef $results/abstract/$top.lef]
+    puts [exec python3 scripts/pin_view.py --band $edge_band --def $results/final.def --tech-lef $::env(TECH_LEF) \
+        $results/abstract/${top}_raw.lef $results/abstract/$top.lef]
 }

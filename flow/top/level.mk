@@ -55,7 +55,8 @@ $(BUILD)/msd_top/%: private LAYOUT_DONT_USE = $(msd_top_LAYOUT_DONT_USE)
 $(BUILD)/msd_top/stamps/synth: $(msd_top_TILE_VIEWS)
 # The databases hold the macros' LEF views from the floorplan on, so a new
 # view of the tile starts the layout again there.
-$(BUILD)/msd_top/stamps/floorplan: $(addprefix flow/top/,power_grid.tcl bump_sources.tcl) $(msd_top_MACRO_LEFS)
+$(BUILD)/msd_top/stamps/floorplan: $(addprefix flow/top/,power_grid.tcl bump_sources.tcl) \
+    $(filter-out $(msd_top_TILE_LEF),$(msd_top_MACRO_LEFS)) $(msd_top_TILE_VIEWS)
 $(BUILD)/msd_top/stamps/place: $(addprefix flow/top/,regions.tcl scan_common.tcl scan_stitch.tcl)
 $(BUILD)/msd_top/stamps/cts: $(addprefix flow/top/,scan_common.tcl scan_reorder.tcl)
 $(addprefix $(BUILD)/msd_top/stamps/,cts route eco fill final): $(msd_top_TILE_VIEWS) $(msd_top_SRAM_FAST_LIBS) flow/top/regions.tcl
