@@ -18,6 +18,7 @@ run  record                          stage       WNS    TNS  hold   overflow  DR
 4    ``02-strict-stages``            route       +86.6  0    +9.5   0         0      2001
 5    ``02-strict-stages``            final       +86.5  0    +10.5  0         0      2014
 6    ``03-signoff``                  sign-off    +91.4  0    +9.0   0         0      1991
+7    ``10-signoff-top``, tile        sign-off    +92.2  0    +10.0  0         0      1995
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
 
 Top level
@@ -33,4 +34,8 @@ run  record                          stage       WNS     TNS  hold   overflow  D
 5    ``06-top-reorder-stacks``       global      -14.7   -32  -44.0  5 edges   \-     \-
 6    ``07-top-route-repair``         global      \-      \-   \-     20,000    \-     \-
 7    ``08-top-route-timing-only``    global      \-      \-   \-     21        \-     \-
+8    ``09-top-route-closure``, A     global      \-      \-   \-     35        \-     \-
+9    ``09-top-route-closure``, J     route       +195.7  0    +2.6   0         0      \-
+10   ``10-signoff-top``, first       sign-off    +45.4   0    +2.9   0         2      6949
+11   ``10-signoff-top``, second      sign-off    +44.8   0    +2.7   0         0      6949
 ===  ==============================  ==========  ======  ===  =====  ========  =====  ==========

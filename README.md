@@ -10,68 +10,68 @@ and an LMS tap gradient. The top level holds the overlap and reorder SRAMs, the
 tap update and a register ring station. The design is built in ASAP7 for
 850 MHz (1,176 ps) at SS, 0.63 V, 100 C.
 
-![msd_top placed](runs/msd_top_placed.png)
+![msd_top routed](runs/msd_top_routed.png)
 
 ## Targets and results
 
-Figures come from commit `654816e` and the runs named in the last column
-(records in `runs/`).
+Figures come from the layouts that commit `7713eaf` builds and the runs named
+in the last column (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1,176 ps, setup slack at least 0 | tile +91.4 ps (sign-off, extracted); top +111.3 ps after the clock tree, not routed | `runs/03-signoff.rst`, `runs/05-top-clock-tree.rst` |
-| hold at FF | at least 0 | tile +9.0 ps (sign-off); top +10.0 ps after the tree | same |
-| survivor-select loop | one cycle, no exception, no retiming | no exception names the loop; worst loop slack +89.1 ps at SS on the routed tile | `make check-targets` |
+| core clock at SS, 0.63 V, 100 C | 1,176 ps, setup slack at least 0 | tile +92.2 ps, top +44.8 ps (sign-off, extracted) | `runs/10-signoff-top.rst` |
+| hold at FF | at least 0 | tile +10.0 ps, top +2.7 ps (sign-off); flat timing -3.9 ps on the sample inputs (open) | same, `make check-flat` |
+| survivor-select loop | one cycle, no exception, no retiming | no exception names the loop; worst loop slack +100.9 ps at SS on the routed tile | `make check-targets` |
 | throughput | at least 0.88 new symbols per tile cycle | 0.889 (top `workload`, tile `back_to_back`) | sign-off bench |
-| tile starting utilization | 56% | 56.0% | `make check-floorplan-msd_tile` |
-| plain channels | 12 um at most | 10.03 um widest | `make check-targets`, placed top |
-| routing layers | tile M1 to M5; top M1 to M7, M8 and M9 power | tile routed to M5 (sign-off routing passes); top not routed | `runs/03-signoff.rst` |
-| static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.15%; top not run | `runs/03-signoff.rst` |
-| SLVT share | 35% of cells at most | tile 4.2%, top 13.0% (placed), all 4.8% | `make check-targets` |
-| cells | tile about 24,000, top about 14,000, about 400,000 in all | tile 13,590, top 35,957 (placed), 253,397 in all | `make check-targets` (open) |
-| SRAMs | 20 | 16 `fakeram_256x128`, 4 `fakeram_256x64` | placed top |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top not run | `runs/03-signoff.rst` |
+| tile starting utilization | 56% | 56.0% | `make check-targets` |
+| plain channels | 12 um at most | 10.03 um widest | `make check-targets`, routed top |
+| routing layers | tile M1 to M5; top M1 to M7, M8 and M9 power | as specified; sign-off routing passes at both levels | `runs/10-signoff-top.rst` |
+| static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.13%, top 0.93%, sum 1.06% | same, `make check-targets` |
+| SLVT share | 35% of cells at most | tile 4.9%, top 4.6%, all 4.9% | `make check-targets` |
+| cells | tile about 24,000, top about 14,000, about 400,000 in all | tile 13,729, top 40,337 (placed), 260,001 in all | `make check-targets` (open) |
+| SRAMs | 20 | 16 `fakeram_256x128`, 4 `fakeram_256x64` | routed top |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, top SIGNOFF PASS | `runs/10-signoff-top.rst` |
 
 ## Status
 
-The design is **not signed off**. The tile is, and the top is not yet routed.
+Both levels are routed to GDS and each whole `signoff run` gives SIGNOFF
+PASS (`runs/10-signoff-top.rst`). Two of the project's own targets stay open.
 
 Closed:
 
 - Specification, model and RTL at full size, with `NUM_TILES` = 16. The RTL is
   frozen, and the outline is fixed (`doc/plan.rst`, RTL freeze and outline).
-- Both benches pass against the model's vectors, and their coverage and mutant checks pass
-  at both levels. The SRAM model bench passes and fails on the kit's models.
-- `msd_tile`: RTL to GDS, and a whole `signoff run` gives SIGNOFF PASS
-  (`runs/03-signoff.rst`).
-- `msd_top`: synthesis, the L floorplan, placement at +137 ps and a clock tree
-  at +111 ps setup and +10 ps hold, with no clock pin over 60 ps.
-- Own checks: four-state reset and scan shift through all 18 chains pass, and
-  so do the SLVT share, utilization, channel and loop targets.
+- Both benches pass against the model's vectors, and their coverage and mutant
+  checks pass at both levels. The SRAM model bench passes and fails on the kit's models.
+- `msd_tile` and `msd_top`: RTL to GDS, and SIGNOFF PASS at both levels. The
+  top's route closure is in `runs/09-top-route-closure.rst`: tree buffers in
+  their regions, the LMS in region W, tiles on their track grid, and a tile
+  view with its pin wires and via cuts.
+- Own checks: four-state reset and scan shift through all chains pass at both
+  levels, and so do the SLVT share, utilization, channel, IR sum and loop
+  targets.
 
 Open (listed in `signoff/pending`):
 
-- The top's global route ends 21 gcell edges over capacity in one channel east
-  of region S (`runs/08-top-route-timing-only.rst`), so it has no routed
-  database, GDS or sign-off run. The IR sum and flat timing wait for it.
-- The cell counts are well off the estimates: the tile is about half of 24,000
-  and the top is over 14,000, mostly repeaters on the long buses. The plan's
-  Size section gives the reason. The design is not padded.
-- At placement the tap write reaches the farthest tile's pins at 777 ps, 27 ps
-  past the 750 ps that the tile's budget leaves the top. It meets against the
-  tile's view, and flat timing must confirm it once the top is routed.
-- Figures of the top rest on the tile's abstract and on the SRAMs' typical-only
-  views, and are estimates.
+- Flat timing of the top with all 16 tiles misses hold at FF by up to 3.9 ps
+  on 20 endpoints; the worst are the sample inputs into the splitter, whose
+  port budget counts from the mean clock arrival, which the flat view moves.
+  Sign-off with the tile's views gives +2.7 ps.
+- The cell counts are off the estimates: the tile is about half of 24,000
+  and the top is over 14,000, mostly repeaters and hold buffers on the long
+  buses. The plan's Size section gives the reason. The design is not padded.
+- Weak points: hold at the top is +2.7 ps at FF, and the top's figures rest on
+  the tile's views and on the SRAMs' typical-only views.
 
 ## Layout
 
 | level | outline | cells | macros |
 |---|---|---|---|
-| `msd_tile` | 84.0 x 39.7 um, pins on the west edge (M4), M5 supply straps | 13,590 placed | none |
-| `msd_top` | L of 446.8 x 376.1 um less a 223.4 x 188.1 um northeast notch, 126,039 um2 | 35,957 placed | 16 tiles, 16 `fakeram_256x128`, 4 `fakeram_256x64` |
+| `msd_tile` | 84.0 x 39.7 um, pins on the west edge (M4), M5 supply straps | 13,729 placed | none |
+| `msd_top` | L of 446.8 x 376.1 um less a 223.4 x 188.1 um northeast notch, 126,039 um2 | 40,337 placed | 16 tiles, 16 `fakeram_256x128`, 4 `fakeram_256x64` |
 
-The tile's routed layout is in `runs/msd_tile_routed.png`, the placed
-layouts of both levels in `runs/msd_tile_placed.png` and
+The routed layouts are in `runs/msd_tile_routed.png` and
+`runs/msd_top_routed.png`, the placed ones in `runs/msd_tile_placed.png` and
 `runs/msd_top_placed.png`.
 
 ## Use
