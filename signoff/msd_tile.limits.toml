@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_symbols_per_tile_cycle"
 min = 0.88
+
+# tile outline fixed at RTL freeze, 56% starting utilization: 39.744 x 84.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 3339

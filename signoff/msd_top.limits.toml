@@ -72,3 +72,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_symbols_per_tile_cycle"
 min = 0.88
+
+# outline fixed at RTL freeze: the L's bounding box, 446.796 x 376.128 um
+[[goal]]
+figure = "die_area_um2"
+max = 168053
