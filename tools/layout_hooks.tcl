@@ -25,13 +25,21 @@ proc extract_for_timing {{rules {}}} {
 # REPAIR ON THE ROUTED DESIGN
 # Repairs setup and hold, then routes the changed nets again incrementally. A
 # level whose ECO sets ::routed_repair_setup_margin (ps) asks the repair to
-# keep that much setup slack as well.
-proc repair_routed_design {hold_margin rules bottom_layer top_layer} {
+# keep that much setup slack as well. The repair also runs its own design
+# repair, whose slew targets on long nets and on nets into or over macros are
+# tighter than the libraries' limits: on a top whose limits all held, it still
+# buffered 591 nets and took 40 ps of setup. It runs only where
+# repair_limits is set, that is where a library or constraint limit is broken.
+proc repair_routed_design {hold_margin rules bottom_layer top_layer {repair_limits 1}} {
     set margin {}
     if {[info exists ::routed_repair_setup_margin]} {
         set margin [list -setup_margin $::routed_repair_setup_margin]
     }
-    repair_routed_timing -hold_margin $hold_margin {*}$margin -extract_args [list -ext_model_file $rules] \
+    set design {}
+    if {!$repair_limits} {
+        set design -skip_design
+    }
+    repair_routed_timing -hold_margin $hold_margin {*}$margin {*}$design -extract_args [list -ext_model_file $rules] \
         -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
 

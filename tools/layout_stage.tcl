@@ -27,7 +27,7 @@ switch -- $::env(STAGE) {
     eco - fill - final {
         check_run -allow {STA-9719 DRT-9890 ANT-9700} {placement power_grid clocked timed routed route_violations antennas setup hold limits}
     }
-    abstract {
+    abstract - references {
         check_run {clocked timed}
     }
     default {

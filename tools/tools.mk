@@ -62,6 +62,27 @@ define abstract_views
 	cd $(BUILD)/$*/abstract && ls *.lef *.lib > $(notdir $@)
 endef
 
+# PORT REFERENCES
+# Each mode's constraints resolved on the built tree, one session a mode and
+# corner, for the stages from the route on.
+define port_references
+	rm -rf $(BUILD)/$*/references
+	mkdir -p $(BUILD)/$*/references $(BUILD)/$*/logs $(BUILD)/$*/reports
+	for mode in func shift; do \
+	    sdc=$($*_SDC_FUNC); [ $$mode = shift ] && sdc=$($*_SDC_SHIFT); \
+	    for corner in slow fast; do \
+	        libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	        env $(level_env) MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" SDC_FILE=$$sdc \
+	            STAGE=references STAGE_SCRIPT=flow/references.tcl TMPDIR=/tmp \
+	            $(LAYPNR) -threads $(THREADS) -no_splash -no_init --no-guess $(if $(LAYPNR_ALLOW),--allow $(LAYPNR_ALLOW)) \
+	            --run-record $(BUILD)/$*/reports/references_$${mode}_$$corner.run.json \
+	            -log $(BUILD)/$*/logs/references_$${mode}_$$corner.log -exit tools/layout_stage.tcl > /dev/null 2>&1 \
+	            || { tail -20 $(BUILD)/$*/logs/references_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	cd $(BUILD)/$*/references && sha256sum *.sdc > $(notdir $@)
+endef
+
 # A further corner's view of a finished level, written beside its other views
 # and from the same constraints. $(1) is the level, $(2) the corner and $(3)
 # its libraries.
@@ -81,6 +102,7 @@ endef
 # The scan output is taken off both designs, and the scan enable is held low.
 # A level with a job of its own (tools/eqcheck_LEVEL.job) takes that one.
 EQCHECK_WALL := 1800
+EQUIVALENCE_JOBS := $(wildcard tools/eqcheck*.job)
 comma := ,
 empty :=
 space := $(empty) $(empty)
