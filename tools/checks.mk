@@ -25,7 +25,7 @@ require = test -n "$(1)" || { echo "$(2)"; exit 1; }
 
 checks:
 	@failed=""; \
-	for check in check-reset check-scan check-targets check-flat; do \
+	for check in check-reset check-scan check-targets check-flat check-clocks; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
@@ -73,7 +73,8 @@ check-scan-%: $(CHECKS)/models/cells.v
 # TARGETS
 # The tile's start is read from its floorplan, the rest from each level's last
 # layout. The loop is timed at the slow corner in functional mode, with
-# sign-off's parasitics once the tile is final.
+# sign-off's parasitics once the tile is final. Cell counts per unit come from
+# the last layout and the synthesized netlist of each level.
 CHECK_TILE_SPEF ?= $(BUILD)/signoff/msd_tile/parasitics/SS.spef
 EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 CHECK_IR_REPORTS ?= $(BUILD)/signoff/msd_tile/report.json $(BUILD)/signoff/msd_top/report.json
@@ -101,7 +102,9 @@ check-targets:
 	$(PYTHON) scripts/check_targets.py --tile-floorplan $(CHECKS)/targets/msd_tile_floorplan.json \
 	    --tile $(CHECKS)/targets/msd_tile.json --top $(CHECKS)/targets/msd_top.json --loop $(CHECKS)/targets/loop.json \
 	    $(foreach level,$(CHECK_LEVELS),--sdc $($(level)_SDC_FUNC) --sdc $($(level)_SDC_SHIFT)) \
-	    $(addprefix --ir-report ,$(CHECK_IR_REPORTS)) -o $(CHECKS)/targets/targets.json
+	    $(addprefix --ir-report ,$(CHECK_IR_REPORTS)) --planned-size scripts/planned_size.json \
+	    --tile-netlist $(BUILD)/msd_tile/synth.v --top-netlist $(BUILD)/msd_top/synth.v \
+	    $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) $(msd_top_TILE_LEF)) -o $(CHECKS)/targets/targets.json
 
 # FLAT TIMING
 # Sign-off's netlists and parasitics of both levels, one session for each mode
@@ -133,6 +136,74 @@ check-flat:
 	    done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL:$$failed"; exit 1; fi
+
+# PORT CLOCKS
+# Clock arrival at the port registers of each level alone, with the tile's
+# Liberty views at the top as sign-off times it, and of the flat top with all
+# tiles through their trees, one session per view, mode and corner from
+# sign-off's netlists and parasitics. The flat sessions run flat_timing.tcl,
+# which writes the figures and stops before its timing verdict.
+#
+# The bars are derived in the plan's section on clock arrival at the port
+# registers. Every budgeted group must lie within CLOCK_OFFSET_PCT of the
+# period of the mean that its budget counts from (the level's own mean, the
+# flat mean for top ports in the flat view, each tile's own mean for its
+# pins), because the port budgets were set against sign-off's 5% (58.8 ps at
+# 1,176 ps). Each end of a group's offset may move from the level view to the
+# flat one by at most the hold margin that the level's repair keeps
+# (hold_margin in its settings.tcl), because the move comes straight off hold.
+# A tile's move is taken against the top's own mean, from the top's clock pin
+# arrival plus the tile's own arrival from the start of its tree.
+.PHONY: check-clocks
+CLOCK_OFFSET_PCT ?= 5
+hold_margin = $(shell sed -n 's/^set hold_margin \([0-9.]*\)$$/\1/p' $($(1)_FLOW)/settings.tcl)
+CLOCK_SHIFT_PS_msd_tile ?= $(call hold_margin,msd_tile)
+CLOCK_SHIFT_PS_msd_top ?= $(call hold_margin,msd_top)
+CLOCK_LEVELS := msd_tile msd_top
+CLOCK_SDC_func := FUNC
+CLOCK_SDC_shift := SHIFT
+CLOCK_NETLIST_msd_tile := $(FLAT_TILE_NETLIST)
+CLOCK_NETLIST_msd_top := $(FLAT_TOP_NETLIST)
+CLOCK_LIBS_msd_tile_slow = $(SLOW_LIBS)
+CLOCK_LIBS_msd_tile_fast = $(FAST_LIBS)
+CLOCK_LIBS_msd_top_slow = $(SLOW_LIBS) $(SRAM_LIBS) $(msd_top_TILE_LIB)
+CLOCK_LIBS_msd_top_fast = $(FAST_LIBS) $(SRAM_LIBS) $(msd_top_TILE_FAST_LIB)
+CLOCK_INPUTS = $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(msd_top_TILE_LIB) $(msd_top_TILE_FAST_LIB) \
+    $(foreach level,$(CLOCK_LEVELS),$(BUILD)/signoff/$(level)/report.json \
+        $(foreach corner,slow fast,$(BUILD)/signoff/$(level)/parasitics/$(FLAT_SPEF_$(corner)).spef))
+
+# $(1) is the session's name, $(2) its command.
+clock_session = $(2) > $(CHECKS)/clocks/$(1).log 2>&1 || { tail -5 $(CHECKS)/clocks/$(1).log; failed="$$failed $(1)"; };
+
+# $(1) is the level, $(2) the mode, $(3) the corner.
+level_clock_session = $(call clock_session,$(1)_$(2)_$(FLAT_SPEF_$(3)),env MODE=$(2) CORNER=$(FLAT_SPEF_$(3)) LEVEL=$(1) \
+    DESIGN_TOP=$($(1)_TOP) LIBS="$(CLOCK_LIBS_$(1)_$(3))" NETLIST=$(CLOCK_NETLIST_$(1)) \
+    SPEF=$(BUILD)/signoff/$(1)/parasitics/$(FLAT_SPEF_$(3)).spef SDC_FILE=$($(1)_SDC_$(CLOCK_SDC_$(2))) \
+    CLOCK_DIR=$(CHECKS)/clocks $(laypnr_check) scripts/level_clocks.tcl)
+
+# $(1) is the mode, $(2) the corner.
+flat_clock_session = $(call clock_session,flat_$(1)_$(FLAT_SPEF_$(2)),env MODE=$(1) CORNER=$(2) \
+    LIBS="$(if $(filter fast,$(2)),$(FAST_LIBS),$(SLOW_LIBS)) $(SRAM_LIBS)" DESIGN_TOP=$(msd_top_TOP) TILE_MODULE=$(msd_tile_TOP) \
+    TILE_NETLIST=$(FLAT_TILE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) SDC_FILE=$(msd_top_SDC_$(CLOCK_SDC_$(1))) \
+    TILE_SPEF=$(BUILD)/signoff/msd_tile/parasitics/$(FLAT_SPEF_$(2)).spef \
+    TOP_SPEF=$(BUILD)/signoff/msd_top/parasitics/$(FLAT_SPEF_$(2)).spef \
+    REPORT_DIR=$(CHECKS)/clocks CLOCK_DIR=$(CHECKS)/clocks $(laypnr_check) scripts/flat_timing.tcl)
+
+check-clocks:
+	mkdir -p $(CHECKS)/clocks
+	rm -f $(CHECKS)/clocks/*.json $(CHECKS)/clocks/*.txt
+	@for file in $(CLOCK_INPUTS); do \
+	    [ -f $$file ] || { echo "port clocks cannot run: no $$file (both levels must be through sign-off)"; exit 1; }; \
+	done
+	@failed=""; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	    $(foreach level,$(CLOCK_LEVELS),$(call level_clock_session,$(level),$(mode),$(corner))) \
+	    $(call flat_clock_session,$(mode),$(corner)))) \
+	if [ -n "$$failed" ]; then echo "PORT CLOCKS FAIL: no figures from$$failed"; exit 1; fi
+	$(PYTHON) scripts/check_clocks.py --dir $(CHECKS)/clocks --tile $(msd_tile_TOP) --top $(msd_top_TOP) \
+	    --mode func --mode shift --corner $(FLAT_SPEF_slow) --corner $(FLAT_SPEF_fast) \
+	    $(foreach level,$(CLOCK_LEVELS),--signoff $(level)=$(BUILD)/signoff/$(level)/report.json) \
+	    --offset-pct $(CLOCK_OFFSET_PCT) $(foreach level,$(CLOCK_LEVELS),--shift-ps $(level)=$(CLOCK_SHIFT_PS_$(level)))
 
 # SRAM MODELS
 # The project's own macro models against review R7, in four states.
