@@ -40,6 +40,7 @@ include $(sort $(wildcard flow/*/level.mk))
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
@@ -79,7 +80,7 @@ equivalence-%: $(BUILD)/%/equivalence/pass ;
 # its command as make expands it. The stamp is rewritten only when one of these
 # changes, so a stage runs again for new content and never for a new date.
 stamp = $(shell mkdir -p $(@D))$(file >$@.command,$(1))scripts/stamp.sh $@ $(filter-out FORCE,$^) $@.command
-layout_inputs = $$($$*_FLOW)/settings.tcl $$($$*_SDC_FUNC) flow/checks.tcl tools/layout_stage.tcl
+layout_inputs = $$($$*_FLOW)/settings.tcl $$($$*_SDC_FUNC) flow/checks.tcl tools/layout_stage.tcl tools/layout_hooks.tcl
 timing_inputs = $(layout_inputs) $$($$*_SDC_SHIFT) flow/scenes.tcl
 
 FORCE:
@@ -110,28 +111,35 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/stamps/cts
 $(BUILD)/%/stamps/cts: $(BUILD)/%/place.odb $$($$*_FLOW)/cts.tcl $(timing_inputs) FORCE
 	$(call stamp,$(call lay_out,cts,$($*_SDC_FUNC)))
 
+# Each scene's constraints resolved on the built tree, for the stages after it.
+$(BUILD)/%/references/done: $(BUILD)/%/stamps/references
+	$(port_references)
+
+$(BUILD)/%/stamps/references: $(BUILD)/%/cts.odb flow/references.tcl $(layout_inputs) $$($$*_SDC_SHIFT) FORCE
+	$(call stamp,$(port_references))
+
 $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route
 	$(call lay_out,route,$($*_SDC_FUNC))
 
-$(BUILD)/%/stamps/route: $(BUILD)/%/cts.odb $$($$*_FLOW)/route.tcl $(timing_inputs) FORCE
+$(BUILD)/%/stamps/route: $(BUILD)/%/cts.odb $(BUILD)/%/references/done $$($$*_FLOW)/route.tcl $(timing_inputs) FORCE
 	$(call stamp,$(call lay_out,route,$($*_SDC_FUNC)))
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco
 	$(call lay_out,eco,$($*_SDC_FUNC))
 
-$(BUILD)/%/stamps/eco: $(BUILD)/%/route.odb $$(call stage_script,eco) $(timing_inputs) FORCE
+$(BUILD)/%/stamps/eco: $(BUILD)/%/route.odb $$(call stage_script,eco) $(BUILD)/%/references/done $(timing_inputs) FORCE
 	$(call stamp,$(call lay_out,eco,$($*_SDC_FUNC)))
 
 $(BUILD)/%/fill.odb: $(BUILD)/%/stamps/fill
 	$(call lay_out,fill,$($*_SDC_FUNC))
 
-$(BUILD)/%/stamps/fill: $(BUILD)/%/eco.odb $$(call stage_script,fill) $(timing_inputs) FORCE
+$(BUILD)/%/stamps/fill: $(BUILD)/%/eco.odb $$(call stage_script,fill) $(BUILD)/%/references/done $(timing_inputs) FORCE
 	$(call stamp,$(call lay_out,fill,$($*_SDC_FUNC)))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final
 	$(call lay_out,final,$($*_SDC_FUNC))
 
-$(BUILD)/%/stamps/final: $(BUILD)/%/fill.odb $$($$*_FLOW)/final.tcl $(timing_inputs) FORCE
+$(BUILD)/%/stamps/final: $(BUILD)/%/fill.odb $$($$*_FLOW)/final.tcl $(BUILD)/%/references/done $(timing_inputs) FORCE
 	$(call stamp,$(call lay_out,final,$($*_SDC_FUNC)))
 
 $(BUILD)/%/final.def $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
@@ -165,7 +173,7 @@ $(BUILD)/%/stamps/abstract: $(BUILD)/%/final.odb $(BUILD)/%/final.spef $$($$*_FL
 $(BUILD)/%/equivalence/pass: $(BUILD)/%/stamps/equivalence
 	$(prove_equal)
 
-$(BUILD)/%/stamps/equivalence: $(BUILD)/%/place.odb $$($$*_RTL) $$(wildcard tools/eqcheck*.job) FORCE
+$(BUILD)/%/stamps/equivalence: $(BUILD)/%/place.odb $$($$*_RTL) $(EQUIVALENCE_JOBS) FORCE
 	$(call stamp,$(prove_equal))
 
 early-%: $(BUILD)/%/place.odb
@@ -216,8 +224,11 @@ runs/%_routed.png: $(BUILD)/%/final.gds scripts/layout_picture.py
 signoff: signoff-msd_top
 	$(MAKE) checks
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-msd_tile: gds-msd_tile abstract-msd_tile
-	signoff run signoff/msd_tile.toml -j 8
+	signoff run signoff/msd_tile.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-msd_top: signoff-msd_tile gds-msd_top
-	signoff run signoff/msd_top.toml -j 8
+	signoff run signoff/msd_top.toml -j 8 $(SIGNOFF_FLAGS)

@@ -36,7 +36,7 @@ if {[string trim $limits] ne ""} {
 set report [open $reports/eco.txt w]
 if {[llength $misses]} {
     puts $report "misses before the ECO: [join $misses {, }]"
-    repair_routed_design $hold_margin $::env(RC_RULES) $bottom_layer $top_layer
+    repair_routed_design $hold_margin $::env(RC_RULES) $bottom_layer $top_layer [expr {"limits" in $misses}]
     extract_for_timing
 } else {
     puts $report "no misses on the routed design, so the ECO changes nothing"

@@ -9,6 +9,40 @@ set scenes [dict create \
     shift_slow [list $::env(SDC_SHIFT) $::env(SLOW_LIBS)] \
     shift_fast [list $::env(SDC_SHIFT) $::env(FAST_LIBS)]]
 
+# RESOLVED PORT REFERENCES
+# The port budgets count from the register nearest the mean clock arrival.
+# With all four scenes loaded, the constraints pick the register nearest at
+# both corners together, which at the top's fast corner arrived 15 ps after
+# that corner's own mean, so the flow read hold on the sample inputs 15 ps
+# better than sign-off, which loads one corner at a time. From the route on,
+# each scene reads its constraints as resolved on the built tree in a session
+# of that corner alone (flow/references.tcl).
+if {$::env(STAGE) in {route eco fill final}} {
+    foreach scene [dict keys $scenes] {
+        set resolved $::env(RESULT_DIR)/references/$scene.sdc
+        if {![file readable $resolved]} {
+            error "no resolved constraints for scene $scene at $resolved"
+        }
+        dict set scenes $scene [lreplace [dict get $scenes $scene] 0 0 $resolved]
+    }
+}
+
+# The scan enable is held by case analysis in every mode, and the estimator
+# gives a held net no wire, so its buffer tree looked sound however long its
+# nets were. At the top the routed tree then broke the slew limit at 16 pins
+# by up to 99 ps, and the routed ECO's design repair that this called for took
+# 200 ps of setup on other nets. The design repair runs with the enable free.
+proc repair_design_scan_enable_free {args} {
+    dict for {scene files} $::scenes {
+        set_mode $scene
+        unset_case_analysis [get_ports $::scan_enable_port]
+    }
+    estimate_parasitics -placement
+    repair_design {*}$args
+    read_modes
+    estimate_parasitics -placement
+}
+
 proc read_modes {} {
     dict for {scene files} $::scenes {
         read_sdc -mode $scene [lindex $files 0]

@@ -21,7 +21,7 @@ read_modes
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_design
+repair_design_scan_enable_free
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

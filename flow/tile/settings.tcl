@@ -78,9 +78,11 @@ set clock_skew_limit 25
 
 # TIMING REPAIR
 # The hold margin covers the few picoseconds that a tile loses in the top's
-# flat timing.
+# flat timing, where its registers see the top's clock tree and the flat
+# view's mean clock arrival, and keeps 10 ps beyond them. The tile has over
+# 80 ps of setup slack to spend on it.
 set setup_margin 20
-set hold_margin 10
+set hold_margin 15
 
 # FILL
 # Fillers come in both flavors, since a gap between SLVT cells must keep their

@@ -186,7 +186,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_design
+repair_design_scan_enable_free
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin

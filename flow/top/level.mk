@@ -59,7 +59,7 @@ $(BUILD)/msd_top/stamps/floorplan: $(addprefix flow/top/,power_grid.tcl bump_sou
     $(filter-out $(msd_top_TILE_LEF),$(msd_top_MACRO_LEFS)) $(msd_top_TILE_VIEWS)
 $(BUILD)/msd_top/stamps/place: $(addprefix flow/top/,regions.tcl scan_common.tcl scan_stitch.tcl)
 $(BUILD)/msd_top/stamps/cts: $(addprefix flow/top/,scan_common.tcl scan_reorder.tcl)
-$(addprefix $(BUILD)/msd_top/stamps/,cts route eco fill final): $(msd_top_TILE_VIEWS) $(msd_top_SRAM_FAST_LIBS) flow/top/regions.tcl
+$(addprefix $(BUILD)/msd_top/stamps/,cts references route eco fill final): $(msd_top_TILE_VIEWS) $(msd_top_SRAM_FAST_LIBS) flow/top/regions.tcl
 
 # TILE TYPICAL VIEW
 # The top's sign-off also times the tile at the typical corner. That view is

@@ -23,15 +23,19 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # PORT BUFFERS
 # The scan enable is held by case analysis in both modes, so buffer_ports
-# passes it by. It gets its buffer here and its tree from repair_design.
+# passes it by. It gets its buffer here and its tree from repair_design, which
+# runs with the enable free, since the estimator gives a held net no wire.
 buffer_ports -inputs -outputs
 insert_buffer -net $scan_enable_port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_enable_buffer \
     -net_name scan_enable_buffered
 
 # PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
 settle_regions
 detailed_placement
 repair_timing -setup

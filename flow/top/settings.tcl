@@ -115,8 +115,15 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # TIMING REPAIR
 # Setup reads worse on global routes than once extracted, so detailed routing
 # starts from global routes that miss by no more than the floor.
+#
+# Flat timing with all tiles puts the mean clock arrival, from which the port
+# budgets count, 6.4 ps earlier at FF than the top's own view does, since the
+# tiles' registers join the mean. With a hold margin of 10 ps the sample
+# inputs then missed hold by 3.9 ps in flat timing. The margin of 20 ps keeps
+# about 10 ps in both views. Setup has room for it: the hold buffers go on
+# input and feeder paths with hundreds of picoseconds of setup slack.
 set setup_margin 20
-set hold_margin 10
+set hold_margin 20
 set global_route_slack_floor -30
 
 # Hold repair may take the kit's delay cells, which the library's general bar
