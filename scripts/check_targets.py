@@ -3,6 +3,9 @@ import argparse
 import json
 import re
 import sys
+from collections import Counter, defaultdict
+
+from scan_chains import NetlistError, read_netlist
 
 # TARGETS
 SLVT_SHARE_LIMIT = 0.35
@@ -15,11 +18,9 @@ IR_DROP_LIMIT_PCT = 3.0
 LOGIC_REGIONS = ("region_w", "region_s")
 
 # CELL ESTIMATES
-# The counts may lie a quarter above or below the specification's estimates,
-# as the architects accept 12 of the 16 planned tiles.
-CELL_ESTIMATES = {"msd_tile": 24000, "msd_top": 14000}
-TOTAL_CELL_ESTIMATE = 400000
-CELL_COUNT_TOLERANCE = 0.25
+# The specification's estimates are reported beside the counts. The counts are
+# held to the planned size in planned_size.json instead.
+CELL_ESTIMATES = {"msd_tile": 24000, "msd_top": 14000, "total": 400000}
 
 EXCEPTION_COMMANDS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay",
                       "set_disable_timing", "set_case_analysis", "set_clock_groups")
@@ -212,18 +213,307 @@ def loop(results, timing, sdc_files):
 
 
 # CELL COUNTS
-def cell_counts(results, tile, top, tiles):
-    counts = {"msd_tile": tile["cells"], "msd_top": top["cells"]}
-    for level, count in counts.items():
-        ratio = count / CELL_ESTIMATES[level]
-        results.add(f"cells_{level}", abs(ratio - 1) <= CELL_COUNT_TOLERANCE,
-                    f"{count} cells against {CELL_ESTIMATES[level]} ({ratio:.2f}, tolerance "
-                    f"{100 * CELL_COUNT_TOLERANCE:.0f}%)")
-    total = tiles * counts["msd_tile"] + counts["msd_top"]
-    ratio = total / TOTAL_CELL_ESTIMATE
-    results.add("cells_total", abs(ratio - 1) <= CELL_COUNT_TOLERANCE,
-                f"{tiles} x {counts['msd_tile']} + {counts['msd_top']} = {total} cells against "
-                f"{TOTAL_CELL_ESTIMATE} ({ratio:.2f})")
+# planned_size.json holds the planned size that the plan's Size section
+# derives: cells per unit within a tolerance, and bounds for the classes that
+# the layout adds and for the totals.
+#
+# Every register, clock gate and macro carries its module path in its name, but
+# most gates carry only a number. A gate counts to the unit whose registers its
+# output cone reaches. Where the cone reaches several units it counts to the
+# nearest, and where it reaches none (a gate before a tile pin or a port) to
+# the unit that drives it. The layout names the cells that it adds by their
+# step.
+PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
+SEQUENTIAL = re.compile(r"(DFF|SDF|ICG|DHL|DLL|ASYNC)")
+CLOCK_GATE = re.compile(r"ICG")
+UNATTRIBUTED = "unattributed"
+
+
+def read_lefs(paths):
+    """Class and pin directions of every macro in the LEF files."""
+    macros = {}
+    for path in paths:
+        try:
+            with open(path) as handle:
+                lines = handle.readlines()
+        except OSError as error:
+            raise CheckError(f"cannot read {path}: {error}")
+        macro = pin = None
+        for line in lines:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                macros[macro] = {"class": "", "pins": {}}
+            elif macro is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                macros[macro]["class"] = " ".join(words[1:])
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                macros[macro]["pins"][pin] = words[1].lower()
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return macros
+
+
+def read_def_cells(path):
+    """Instances and signal nets of a DEF, with DEF escapes removed."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    sections = {}
+    for section in ("COMPONENTS", "NETS"):
+        start = text.find(f"\n{section} ")
+        end = text.find(f"\nEND {section}", start)
+        if start < 0 or end < 0:
+            raise CheckError(f"{path} has no {section} section")
+        sections[section] = text[start:end]
+    cells = {name.replace("\\", ""): master
+             for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", sections["COMPONENTS"], re.M)}
+    nets = []
+    for statement in sections["NETS"].split(";"):
+        if not re.match(r"\s*-\s", statement):
+            continue
+        head = re.split(r"\n\s*\+", statement)[0]
+        nets.append([(cell.replace("\\", ""), pin.replace("\\", ""))
+                     for cell, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if cell != "PIN"])
+    return cells, nets
+
+
+def read_netlist_cells(path, top):
+    """Instances and nets of a flat netlist, with bus pins split into bits."""
+    try:
+        modules = read_netlist(path)
+    except (OSError, NetlistError) as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    if top not in modules:
+        raise CheckError(f"{path} has no module {top}")
+    module = modules[top]
+    parent = {}
+
+    def root(net):
+        while parent.get(net, net) != net:
+            net = parent[net]
+        return net
+
+    for left, right in module.aliases:
+        if left and right:
+            parent[root(left)] = root(right)
+    cells = {}
+    nets = defaultdict(list)
+    for name, (master, pins) in module.instances.items():
+        cells[name] = master
+        for pin, bits in pins.items():
+            for offset, net in enumerate(reversed(bits)):
+                if net is not None:
+                    nets[root(net)].append((name, pin if len(bits) == 1 else f"{pin}[{offset}]"))
+    return cells, list(nets.values())
+
+
+def cell_kinds(cells, lefs, level_plan, source):
+    """Each cell's kind (register, logic, layout class, macro, tap or fill)
+    and, where its name gives one, its unit."""
+    units = [(re.compile(unit["instances"]), unit["unit"]) for unit in level_plan["units"]]
+    classes = [(re.compile(entry["cells"]), name) for name, entry in level_plan["layout"].items()]
+    logic_names = re.compile(level_plan["logic_names"])
+    kinds = {}
+    unknown = []
+    for name, master in cells.items():
+        lef = lefs.get(master)
+        if lef is None:
+            raise CheckError(f"no LEF view of {master} ({name} in {source})")
+        unit = next((unit for pattern, unit in units if pattern.match(name)), None)
+        if lef["class"].startswith("BLOCK"):
+            kinds[name] = ("macro", unit)
+        elif lef["class"].startswith(PHYSICAL_CLASSES) or master.startswith(("DECAP", "FILLER")):
+            kinds[name] = ("tap" if lef["class"] == "CORE WELLTAP" else "fill", None)
+        elif SEQUENTIAL.match(master):
+            if unit is None:
+                unknown.append(name)
+            kinds[name] = ("register", unit)
+        elif any(pattern.match(name) for pattern, _ in classes):
+            kinds[name] = ("layout", next(layout for pattern, layout in classes if pattern.match(name)))
+        elif unit is not None:
+            kinds[name] = ("named", unit)
+        elif logic_names.match(name):
+            kinds[name] = ("logic", None)
+        else:
+            unknown.append(name)
+    if unknown:
+        raise CheckError(f"{len(unknown)} cells of {source} belong to no unit or layout class, e.g. "
+                         f"{', '.join(sorted(unknown)[:5])}")
+    return kinds
+
+
+def attribute(cells, nets, lefs, kinds, level_plan):
+    """The unit of every gate, from the registers around it."""
+    order = [unit["unit"] for unit in level_plan["units"]]
+    within = {unit["unit"]: unit.get("within") for unit in level_plan["units"]}
+    bit = {unit: 1 << index for index, unit in enumerate(order)}
+    passing = ("logic", "named", "layout")
+    fanout = defaultdict(list)
+    fanin = defaultdict(list)
+    for connections in nets:
+        drivers = []
+        loads = []
+        for cell, pin in connections:
+            direction = lefs[cells[cell]]["pins"].get(pin) if cell in cells else None
+            if direction == "output":
+                drivers.append(cell)
+            elif direction == "input":
+                loads.append(cell)
+        for driver in drivers:
+            fanout[driver] += loads
+        for load in loads:
+            fanin[load] += drivers
+    anchors = {name: bit[unit] for name, (kind, unit) in kinds.items() if kind in ("register", "macro") and unit}
+
+    def reach(graph):
+        masks = {}
+
+        def mask_of(start):
+            stack = [(start, False)]
+            while stack:
+                cell, done = stack.pop()
+                if cell in masks and masks[cell] is not None:
+                    continue
+                if not done:
+                    masks[cell] = None
+                    stack.append((cell, True))
+                    stack += [(other, False) for other in graph[cell]
+                              if other not in anchors and other not in masks and kinds[other][0] in passing]
+                    continue
+                mask = 0
+                for other in graph[cell]:
+                    if other in anchors:
+                        mask |= anchors[other]
+                    elif kinds[other][0] in passing:
+                        mask |= masks.get(other) or 0
+                masks[cell] = mask
+            return masks[start]
+        return mask_of
+
+    def nearest(start, graph):
+        seen = {start}
+        frontier = [start]
+        while frontier:
+            found = Counter()
+            following = []
+            for cell in frontier:
+                for other in graph[cell]:
+                    if other in seen:
+                        continue
+                    seen.add(other)
+                    if other in anchors:
+                        found[kinds[other][1]] += 1
+                    elif kinds[other][0] in passing:
+                        following.append(other)
+            if found:
+                most = max(found.values())
+                return min((unit for unit in found if found[unit] == most), key=order.index)
+            frontier = following
+        return None
+
+    forward = reach(fanout)
+    backward = reach(fanin)
+    units = {}
+    for name, (kind, unit) in kinds.items():
+        if kind not in ("logic", "named"):
+            continue
+        mask = forward(name)
+        reached = [other for other in order if mask & bit[other]]
+        if kind == "named":
+            family = [other for other in reached if other == unit or within[other] == unit]
+            units[name] = family[0] if len(family) == 1 else unit
+        elif len(reached) == 1:
+            units[name] = reached[0]
+        elif reached:
+            units[name] = nearest(name, fanout)
+        else:
+            mask = backward(name)
+            reached = [other for other in order if mask & bit[other]]
+            units[name] = reached[0] if len(reached) == 1 else nearest(name, fanin) or UNATTRIBUTED
+    return units
+
+
+def count_cells(cells, nets, lefs, level_plan, source):
+    """Registers and gates of each unit, and the cells of each layout class.
+    Clock gates count to the clock tree, and taps and fill to nothing."""
+    kinds = cell_kinds(cells, lefs, level_plan, source)
+    units = attribute(cells, nets, lefs, kinds, level_plan)
+    counts = Counter()
+    registers = Counter()
+    for name, (kind, unit) in kinds.items():
+        if kind == "register" and CLOCK_GATE.match(cells[name]):
+            counts["clock_tree"] += 1
+        elif kind == "register":
+            counts[unit] += 1
+            registers[unit] += 1
+        elif kind in ("logic", "named"):
+            counts[units[name]] += 1
+        elif kind == "layout":
+            counts[unit] += 1
+        elif kind == "tap":
+            counts["taps"] += 1
+    return counts, registers
+
+
+def within_tolerance(count, planned, tolerance):
+    return abs(count - planned) <= tolerance * planned
+
+
+def cell_counts(results, plan, layouts, netlists, lefs, tiles, facts):
+    checks = []
+    table = [f"{'level':<9}{'unit or class':<18}{'registers':>10}{'synthesized':>12}{'placed':>9}{'planned':>16}"]
+    placed = {}
+    for level, level_plan in plan["levels"].items():
+        counts, registers = count_cells(*read_def_cells(layouts[level]), lefs, level_plan, layouts[level])
+        synthesized, _ = count_cells(*read_netlist_cells(netlists[level], level), lefs, level_plan, netlists[level])
+        total = sum(count for name, count in counts.items() if name != "taps")
+        if total != facts[level]["cells"]:
+            raise CheckError(f"{level}: the classes hold {total} cells, the layout {facts[level]['cells']}")
+        placed[level] = total
+        tolerance = level_plan["tolerance"]
+        for unit in level_plan["units"]:
+            name = unit["unit"]
+            table.append(f"{level:<9}{name:<18}{registers[name]:>10}{synthesized[name]:>12}{counts[name]:>9}"
+                         f"{unit['planned']:>16}")
+            checks.append((f"cells_{level}_{name}", within_tolerance(counts[name], unit["planned"], tolerance),
+                           f"{counts[name]} placed against {unit['planned']} planned (+-{100 * tolerance:.0f}%), "
+                           f"{registers[name]} registers, {synthesized[name]} synthesized"))
+        for name, entry in list(level_plan["layout"].items()) + [(UNATTRIBUTED, level_plan["unattributed"])]:
+            low, high = entry["bounds"]
+            table.append(f"{level:<9}{name:<18}{'':>10}{synthesized[name]:>12}{counts[name]:>9}{f'{low} to {high}':>16}")
+            checks.append((f"cells_{level}_{name}", low <= counts[name] <= high,
+                           f"{counts[name]} placed, planned {low} to {high}"))
+        planned = sum(unit["planned"] for unit in level_plan["units"])
+        if planned != level_plan["total"]["logic"]:
+            raise CheckError(f"{level}: the planned units add up to {planned}, not {level_plan['total']['logic']}")
+        low, high = level_plan["total"]["bounds"]
+        table.append(f"{level:<9}{'total':<18}{sum(registers.values()):>10}"
+                     f"{sum(synthesized.values()) - synthesized['taps']:>12}{total:>9}{f'{low} to {high}':>16}")
+        checks.append((f"cells_{level}", low <= total <= high,
+                       f"{total} placed cells ({counts['taps']} taps apart), planned {low} to {high}, "
+                       f"{sum(synthesized.values()) - synthesized['taps']} synthesized; the specification's estimate "
+                       f"is {CELL_ESTIMATES[level]} ({total / CELL_ESTIMATES[level]:.2f})"))
+    total = tiles * placed["msd_tile"] + placed["msd_top"]
+    low, high = plan["total"]["bounds"]
+    checks.append(("cells_total", low <= total <= high,
+                   f"{tiles} x {placed['msd_tile']} + {placed['msd_top']} = {total} placed cells, planned {low} to "
+                   f"{high}; the specification's estimate is {CELL_ESTIMATES['total']} "
+                   f"({total / CELL_ESTIMATES['total']:.2f})"))
+    for line in table:
+        print(f"      {line}")
+    for check in checks:
+        results.add(*check)
 
 
 def main():
@@ -235,6 +525,10 @@ def main():
     parser.add_argument("--sdc", action="append", required=True)
     parser.add_argument("--ir-report", action="append", required=True)
     parser.add_argument("--tile-master", default="msd_tile")
+    parser.add_argument("--planned-size", required=True)
+    parser.add_argument("--tile-netlist", required=True)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -252,14 +546,16 @@ def main():
             lambda: channels(results, top),
             lambda: ir_drop(results, arguments.ir_report),
             lambda: loop(results, load(arguments.loop), arguments.sdc),
-            lambda: cell_counts(results, tile, top, tiles),
+            lambda: cell_counts(results, load(arguments.planned_size), {"msd_tile": tile["def"], "msd_top": top["def"]},
+                                {"msd_tile": arguments.tile_netlist, "msd_top": arguments.top_netlist},
+                                read_lefs(arguments.lef), tiles, {"msd_tile": tile, "msd_top": top}),
         ]
     except CheckError as error:
         results.add("inputs", False, str(error))
     for step, name in zip(steps, ("slvt", "tile_utilization", "channels", "ir_drop_sum", "loop", "cells")):
         try:
             step()
-        except (CheckError, KeyError, TypeError, ZeroDivisionError) as error:
+        except (CheckError, KeyError, TypeError, ValueError, ZeroDivisionError, re.error) as error:
             results.add(name, False, f"cannot be judged: {error!r}")
 
     with open(arguments.output, "w") as handle:

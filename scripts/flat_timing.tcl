@@ -73,6 +73,21 @@ set unannotated [llength $unannotated]
 
 puts [format "flat timing %s %s: %d tiles, setup %.1f ps (total %.1f), hold %.1f ps (total %.1f), %d unannotated drivers" \
     $mode $corner [llength $tiles] $setup $setup_total $hold $hold_total $unannotated]
+
+# PORT CLOCKS
+# For the clock check the session writes the port registers' clock figures,
+# named by the corner of the parasitics, and ends here, because the timing
+# verdict belongs to check-flat.
+if {[info exists ::env(CLOCK_DIR)]} {
+    if {$unannotated > 0} {
+        error "flat clocks: $unannotated drivers without parasitics"
+    }
+    set parasitics_corner [file rootname [file tail $::env(TOP_SPEF)]]
+    source [file join [file dirname [info script]] port_clocks.tcl]
+    flat_clock_figures $::env(CLOCK_DIR)/flat_${mode}_$parasitics_corner $tiles $mode $parasitics_corner
+    exit 0
+}
+
 if {$setup < 0 || $hold < 0 || $unannotated > 0} {
     puts "FLAT TIMING FAIL $mode $corner"
     exit 1

@@ -1,0 +1,121 @@
+import argparse
+import hashlib
+import os
+import re
+import sys
+
+COMMIT = re.compile(r"^commit [0-9a-f]{40}(-dirty)?$")
+ENTRY = re.compile(r"^([0-9a-f]{64})  (\S.*)$")
+SOURCE = re.compile(r"\bsource\b")
+BUDGET_NOTE = "# The port budgets count from the mean clock arrival"
+
+# What each kind of view starts with or must hold, as a first sanity check.
+SIGNATURES = {
+    ".gds": lambda head, text: head[:4] == b"\x00\x06\x00\x02",
+    ".lef": lambda head, text: re.search(r"^MACRO \S+", text, re.M) is not None,
+    ".lib": lambda head, text: re.search(r"^\s*cell\s*\(", text, re.M) is not None,
+    ".v": lambda head, text: re.search(r"^module \S+", text, re.M) is not None,
+    ".spef": lambda head, text: text.startswith("*SPEF"),
+    ".sdc": lambda head, text: "create_clock" in text,
+}
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="checks the hand-off folder")
+    parser.add_argument("folder")
+    parser.add_argument("views", nargs="+", help="the views that must be there, relative to the folder")
+    args = parser.parse_args()
+    faults = []
+
+    # VIEWS
+    for view in args.views:
+        path = os.path.join(args.folder, view)
+        if not os.path.isfile(path):
+            faults.append(f"{view} is missing")
+            continue
+        if os.path.getsize(path) == 0:
+            faults.append(f"{view} is empty")
+            continue
+        with open(path, "rb") as file:
+            head = file.read(1 << 16)
+        text = head.decode("latin-1")
+        if view.endswith(".lib") or view.endswith(".v") or view.endswith(".lef"):
+            with open(path, encoding="latin-1") as file:
+                text = file.read()
+        check = SIGNATURES.get(os.path.splitext(view)[1])
+        if check is None:
+            faults.append(f"{view} is of no known kind")
+        elif not check(head, text):
+            faults.append(f"{view} does not read as its kind")
+
+    # CONSTRAINTS
+    # A hand-off SDC stands alone: it sources nothing and carries the
+    # reference of its port budgets.
+    for view in args.views:
+        path = os.path.join(args.folder, view)
+        if not view.endswith(".sdc") or not os.path.isfile(path):
+            continue
+        with open(path) as file:
+            text = file.read()
+        for number, line in enumerate(text.splitlines(), 1):
+            if SOURCE.search(line):
+                faults.append(f"{view}:{number} names 'source': {line.strip()[:80]}")
+        if BUDGET_NOTE not in text:
+            faults.append(f"{view} does not say what its port budgets count from")
+        if "-reference_pin" not in text:
+            faults.append(f"{view} has no resolved reference pin")
+
+    # MANIFEST
+    manifest = os.path.join(args.folder, "MANIFEST")
+    listed = {}
+    if not os.path.isfile(manifest):
+        faults.append("MANIFEST is missing")
+    else:
+        with open(manifest) as file:
+            lines = file.read().splitlines()
+        if not lines or not COMMIT.match(lines[0]):
+            faults.append("MANIFEST does not begin with the commit it was built from")
+        for number, line in enumerate(lines[1:], 2):
+            match = ENTRY.match(line)
+            if not match:
+                faults.append(f"MANIFEST:{number}: unread line")
+                continue
+            digest, name = match.groups()
+            if name in listed:
+                faults.append(f"MANIFEST lists {name} twice")
+            listed[name] = digest
+            path = os.path.join(args.folder, name)
+            if not os.path.isfile(path):
+                faults.append(f"MANIFEST lists {name}, which is missing")
+            elif sha256(path) != digest:
+                faults.append(f"{name} differs from its checksum in MANIFEST")
+        present = set()
+        for root, _, files in os.walk(args.folder):
+            for name in files:
+                present.add(os.path.relpath(os.path.join(root, name), args.folder))
+        present.discard("MANIFEST")
+        for name in sorted(present - set(listed)):
+            faults.append(f"{name} is not in MANIFEST")
+        for view in args.views:
+            if view not in listed:
+                faults.append(f"MANIFEST does not list the view {view}")
+
+    for fault in faults:
+        print(f"hand-off: {fault}")
+    if faults:
+        print(f"HANDOFF FAIL: {len(faults)} faults")
+        return 1
+    print(f"HANDOFF PASS: {len(args.views)} views, {len(listed)} files in MANIFEST")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
