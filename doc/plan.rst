@@ -424,6 +424,56 @@ derate, 25 of setup, 20 of skew and the clock-to-output. The kit gives 73 to
 94 ps for an LVT ``SDFHx1`` and 59 to 76 ps for SLVT, so the 432 loop registers are
 SLVT (review R12) and about 985 ps remain for logic and wire.
 
+Clock arrival at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port budget counts from the mean clock arrival at the registers of its
+clock. Sign-off checks the port registers against that mean at each level
+alone, so ``make check-clocks`` also looks across the hierarchy. It times
+sign-off's netlists and parasitics at SS and FF in both modes, in three views:
+the tile alone, the top with the tile's Liberty views as sign-off times it,
+and the flat top with all sixteen tiles through their trees, as
+``make check-flat`` times it.
+
+A port register is one whose data pin an input reaches through combinational
+logic alone, or whose output reaches an output that way. We group them by
+interface prefix, direction and clock, and give each group's earliest and
+latest arrival at the clock pin, the skew between them and their offsets from
+the mean. The tile's pins are grouped the same way inside each tile of the
+flat view. The top's reset inputs count from the clock source and are only
+reported.
+
+The mean is the one that the constraints resolve to in each session. A level
+view counts the level's own registers, so each session's mean must agree with
+sign-off's figure within 0.5 ps. The flat view counts all registers of the
+clock, the tiles' included, so the flat mean moves away from the top's own by
+as much as the top's tree puts the tiles' registers early or late. That move
+shifts all top port budgets at once, and is what makes flat hold on the
+sample inputs differ from sign-off.
+
+The check holds each budgeted group to two bars:
+
+- Offset. Each register lies within 5% of its clock's period (58.8 ps at
+  1,176 ps, 500 ps in shift mode) of the mean that its budget counts from. That
+  is the level's mean in a level view, the flat mean for the top's ports and
+  each tile's own mean for its pins. The budgets were set and signed off
+  against this allowance of sign-off's, and chip integration sees the block
+  flat, so the flat view must keep to it too. The tree's skew limit of 25 ps
+  aims tighter, at 30 ps at each level, but no budget rests on that aim, so
+  the check does not hold it.
+- Shift. From the level view to the flat one, each end of a group's offset
+  moves by no more than the hold margin that the level's repair keeps
+  (``hold_margin`` in its settings). A capture register that moves later
+  against its budget's reference, or a launch register that moves earlier,
+  loses that much hold, so flat hold stays met wherever the repair
+  reached its margin. A tile's move is taken against the top's own mean, from
+  the top's clock pin arrival plus the tile's own arrival from the start of
+  its tree. The driving cell that the tile's constraints put on its clock port
+  is left out, because the top's tree replaces it.
+
+The margin is read from the checkout, so the bar matches a layout only when
+the layout was built from the same settings.
+
 Floorplan
 ---------
 
@@ -457,25 +507,171 @@ channels. M8 and M9 carry power.
 Size
 ----
 
-The first synthesis at SS gave these counts against the estimates:
+The specification estimates a tile at about 24,000 cells, the top at about
+14,000 of its own and the block at about 400,000. The design is well off all
+three. The layouts of commit ``6e94ae4`` in ``build/`` hold 13,729 placed cells
+in a tile and 40,337 at the top (18,501 synthesized), 260,001 in all.
+``NUM_TILES`` is already at its maximum of 16, and we neither pad nor cut the
+design, so we plan the size unit by unit from what synthesis and the layouts
+give. ``scripts/planned_size.json`` holds the figures below and
+``make check-targets`` holds the final layouts to them.
 
-=============  ========  =========  =====================================
-level          estimate  first run  note
-=============  ========  =========  =====================================
-tile           24,000    11,864     1,835 registers, the loop 5,700 cells
-top (own)      14,000    18,378     7,886 registers, tiles as black boxes
-total, 16      about     208,202    16 tiles and the top
-tiles          400,000
-=============  ========  =========  =====================================
+Counting
+~~~~~~~~
 
-``NUM_TILES`` = 16 comes nearest the total, so we keep the planned count. The
-design is still well under the estimate. The tile holds every unit of the plan
-(426 loop registers, the 32-symbol delay lines of the gradient stage, both
-reference banks), and the loop itself synthesizes to about 5,700 cells. We do
-not pad the design. The top is over its estimate because the LMS keeps a
-holding register per tile and two 32-entry tables (versions, and mu with the
-freeze bit), about 5,000 cells in all. At 56% the tile's outline is 84 um by
-about 40 um, not the 60 um first planned, so the units are narrower.
+Counts leave out taps and fill, as sign-off's placed count does. Registers,
+clock gates and macros keep their module path in their names
+(``reports/synth_registers.tsv``), but most gates are named by number only. A
+gate counts to the unit whose registers its output cone reaches, to the
+nearest of them where the cone reaches several, and to the unit that drives
+it where it reaches none (gates in front of a tile pin or a port). The layout
+names the cells it adds after their step (``hold``, ``rebuffer``, ``load_slew``,
+``max_length``, ``input``, ``output``, ``clkbuf``), and these form classes of
+their own. Clock gates count to the clock tree. A cell that belongs to no unit
+and no class fails the check.
+
+Tile
+~~~~
+
+All counts are from ``build/msd_tile/synth.v`` and ``final.def``.
+
+=======================  =========  ===========  ======  ================
+unit                     registers  synthesized  placed  planned
+=======================  =========  ===========  ======  ================
+survivor-select loop     176        4,678        4,647   4,650
+history                  250        778          783     780
+branch metrics           428        3,501        3,503   3,500
+whitening filter         103        477          481     480
+gradient                 844        2,309        2,279   2,300
+control                  34         113          113     110
+clock gates and tree     \-         7            146     110 to 185
+hold buffers             \-         \-           818     400 to 1,850
+repair buffers           \-         \-           959     700 to 1,200
+no unit (tie cell)       \-         1            0       0 to 10
+tile                     1,835      11,864       13,729  12,400 to 15,700
+=======================  =========  ===========  ======  ================
+
+Each unit's registers are the widths that this plan gives:
+
+- Loop: 4 path metrics of 12 bits and 4 branch-metric rows of 4 x 8 bits,
+  176 registers. Its 4,471 placed gates come to about 37 for each of the 120
+  pairwise compares, with the candidate sums, the rank count and the slot
+  selects counted in.
+- History: 4 paths of 32 two-bit symbols, 256 bits, less the 6 that no
+  decision reads (the oldest symbol of slots 1 to 3). Each bit is a four-way
+  select by rank, about 2 gates.
+- Branch metrics: 16 references, 16 magnitudes and 16 metrics of 8 bits, and 44
+  bits of target and shift, 428 registers. Each metric is a subtract, an 8-bit
+  squarer, rounding and saturation, about 192 gates.
+- Whitening filter: 60 tap bits (input, next and active) and 43 bits of
+  samples and results, with two 10 x 8 products and the rounded sum in 378
+  gates.
+- Gradient: the delay lines of y and z (39 and 36 samples of 8 bits, 600
+  registers), the block's reference copy (128) and the error, products,
+  accumulators and port (116). The kit's flops give only QN, so each
+  delay-line bit costs an inverter.
+- Control: the tile control (24) and decision output (10) registers.
+
+The layout adds the clock tree (139 buffers beside the 7 gates), 818 hold
+buffers, about 40% of them on paths to or from the gradient stage, and 959
+repair buffers, 616 of them on the loop's nets and 110 at the ports.
+
+The tile is under the estimate because most of its registers are storage.
+About 1,100 of the 1,835 (the gradient's delay lines and reference copy, the
+history and the branch metrics' references) need little logic, and the
+gradient and history come to about 3 placed cells per register. The
+arithmetic units run at 8 (branch metrics) to 26 (loop) cells per register. At 24,000 the
+tile would have 13 cells per register, and would need another 10,300 cells,
+more than twice its loop. No unit is missing, so the estimate is not met, and
+the tile's outline (84 um by about 40 um at 56%) already follows its real size.
+
+Top
+~~~
+
+All counts are from ``build/msd_top/synth.v`` and ``final.def``, with the tiles
+and SRAMs as macros.
+
+=========================  =========  ===========  ======  ================
+unit                       registers  synthesized  placed  planned
+=========================  =========  ===========  ======  ================
+splitter and write bus     501        1,075        1,079   1,080
+feeders (16)               2,336      4,909        4,930   4,900
+block scheduler            435        1,792        1,919   1,850
+LMS update                 1,848      3,874        4,050   3,950
+reorder buffer             2,418      5,527        5,545   5,550
+ring station and control   363        1,195        1,210   1,200
+clock gates and tree       \-         128          1,439   1,100 to 1,800
+hold buffers               \-         \-           3,362   1,700 to 8,000
+repeaters                  \-         \-           16,803  12,000 to 18,500
+no unit (tie cell)         \-         1            0       0 to 10
+top                        7,901      18,501       40,337  32,400 to 47,800
+=========================  =========  ===========  ======  ================
+
+- Splitter and write bus: 203 splitter registers and the bus's two pipeline
+  stages of 128 data bits, 5 offset bits and 16 write enables (298).
+- Feeders: 146 registers each (120 bits of the held word, the sample output,
+  the read address and the slot state) and about 162 gates, mostly the
+  select of a sample from the held word.
+- LMS update: the holding registers of the 16 tiles' gradients (16 x 52 =
+  832), the version table (32 x 20 = 640), the step table (32 x 6 = 192) and
+  the step, tap and status registers (184).
+- Reorder buffer: 16 collectors of 144 registers (the word being packed and
+  the word waiting for its bank) and 114 of bank and output control, 2,418.
+  About 195 gates per collector with the bank arbitration.
+- Ring station and control: the configuration held in the ring domain, its
+  copies on the way to the core and the status on the way back, the ring
+  station and the reset synchronizers.
+
+The top's own logic is 18,501 cells synthesized, about 4,500 over the
+estimate. The LMS update and the reorder buffer make most of that, with 4,266
+registers (mostly the gradients' holding registers, the version and step
+tables and the collectors' words) and 9,401 cells. The layout then adds 21,836
+cells:
+
+- Repeaters, 16,803: the write bus to the 16 overlap SRAMs takes 5,226, since
+  each of its 149 bits reaches all 16 feeders across the L (about 35 a bit);
+  the gradient buses from the 16 tiles to the LMS in region W take 5,014 (16 x
+  53 bits, about 6 a bit); the taps, starts and samples to the tiles take
+  1,599, and the decisions and scan outputs from them 392. The rest, 4,572, are
+  inside the units and at the ports. 2,507 of the repeaters are slew buffers,
+  1,595 of them from the routed ECO.
+- Hold buffers, 3,362: about 1,600 on the reorder buffer's own paths and
+  into its SRAMs, about 1,100 on the sample path from the pins through the splitter and
+  feeders into the overlap SRAMs, and about 450 around the LMS.
+- Clock tree, 1,311 buffers beside the 128 gates.
+
+Neither the repeaters nor the hold buffers are in the estimate of 14,000, and
+together they are larger than the top's whole logic.
+
+Bounds
+~~~~~~
+
+The layouts will be rebuilt with larger hold margins, and with a routed ECO
+that leaves out most of its slew buffers at the top, so the added classes are
+planned as ranges:
+
+- Logic units: the planned count within +-20%. The layout's repairs move a few
+  percent of the gates between neighbouring units, while a missing or doubled
+  unit is off by 100%.
+- Clock gates and tree: +-25% of the count at ``6e94ae4``, since the register
+  count is fixed.
+- Hold buffers: from half of the count at ``6e94ae4``, as the margin only
+  grows, to one buffer per register of the level (1,850 in the tile, 8,000 at
+  the top).
+- Tile repair buffers: 700 to 1,200 around the 959 at ``6e94ae4``.
+- Top repeaters: 12,000 to 18,500. Placement alone put in 14,303 repeaters,
+  before the clock tree and every hold and routed repair, so the long buses
+  need about 14,000 whatever the ECO does. The upper bound is the count at
+  ``6e94ae4`` plus 10%.
+- Cells of no unit: at most 10 at each level.
+- Totals: the units' planned sum (11,820 in the tile, 18,530 at the top) within
+  +-5%, since synthesis and placement agree on it within 0.4% and 2%, plus the
+  class bounds. The tile is planned at 12,400 to 15,700 cells, the top at
+  32,400 to 47,800, and 16 tiles and the top at 230,800 to 299,000 against the
+  estimate of 400,000.
+
+The bounds hold for a final layout. A level that has only reached placement
+has no hold buffers or clock tree and fails them.
 
 RTL freeze and outline
 ----------------------

@@ -1,0 +1,455 @@
+Galley-MSD integration notes
+============================
+
+``msd_top`` is the M-algorithm sequence detector of a 400G coherent DSP. One
+copy takes the dispersion equalizer's 16-lane stream of 8-bit PAM4 samples,
+decides it in sixteen tiles and returns 16 two-bit decisions per cycle. At
+850 MHz it sustains 14.2 new symbols per cycle. The chip carries 20 copies for 60 GBd
+dual-polarization traffic, each a hard macro in ASAP7. The ports, registers
+and ring frames are specified in Galley-MSD interfaces, and the clocking,
+resets and floorplan in the Galley-MSD implementation plan. These notes give
+what the chip needs to place, supply, time and test the macro.
+
+Both levels are signed off (SIGNOFF PASS). Two of our own targets stay open:
+flat timing of the top with all sixteen tiles, and the cell counts against the
+estimates.
+
+Sources of figures
+------------------
+
+Every figure below names one of these runs. Commit 7713eaf holds the flow that
+built the layouts, and commit 6e94ae4 adds only the run records to it. The
+figures will be refreshed from the next clean run, and they stand in the
+tables alone.
+
+=================  ============================================================
+run                what it is
+=================  ============================================================
+top sign-off       sign-off of commit 6e94ae4, the second whole ``signoff run
+                   signoff/msd_top.toml`` on the routed top, SIGNOFF PASS
+                   (``runs/10-signoff-top.rst``)
+tile sign-off      sign-off of commit 6e94ae4, the whole ``signoff run
+                   signoff/msd_tile.toml``, SIGNOFF PASS (same record)
+top layout         the routed top that the top sign-off judged
+                   (``build/msd_top/final.def``)
+own checks         ``make checks`` on the layout of the first top sign-off run
+                   (same record)
+=================  ============================================================
+
+The top is timed, and its power and drop are computed, with each tile as a
+block through the tile's Liberty views, and with the SRAMs' typical-only
+views. Figures that rest on either are marked as estimates.
+
+Outline and pins
+----------------
+
+The outline is an L. It is the bounding box less its northeast quarter, which
+is left for the equalizer's SRAM field. It was fixed at RTL freeze
+(Galley-MSD implementation plan, RTL freeze and outline) and never grows.
+Coordinates are from the block's southwest corner.
+
+==========================  ===================================================
+item                        value (top layout)
+==========================  ===================================================
+bounding box                446.796 x 376.128 um
+notch                       223.398 x 188.064 um, x 223.398 to 446.796 and
+                            y 188.064 to 376.128
+vertices                    (0, 0), (0, 376.128), (223.398, 376.128),
+                            (223.398, 188.064), (446.796, 188.064),
+                            (446.796, 0)
+area                        126,039 um2
+==========================  ===================================================
+
+Every signal pin is on the west or the south edge. The east and north edges
+and the two edges of the notch carry none. The extents below are pin centres
+along the edge. Each pin is 0.084 um deep and 0.024 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 10 30
+
+   * - ports
+     - edge
+     - layer
+     - extent (um)
+   * - ``core_clk``, ``core_rst_n``, ``smp_valid``, ``smp_ready``,
+       ``smp_data[127:0]``
+     - west
+     - M4
+     - y 99.180 to 182.892
+   * - ``dec_valid``, ``dec_data[31:0]``
+     - south
+     - M5
+     - x 202.668 to 218.412
+   * - ``ring_*``, ``ring_id[4:0]``, ``scan_en``, ``scan_in[16:0]``,
+       ``scan_out[16:0]``
+     - south
+     - M5
+     - x 5.100 to 69.420
+
+The clock and reset pins sit at ``core_clk`` y 123.756, ``core_rst_n`` y
+102.252, ``ring_clk`` x 46.380, ``ring_rst_n`` x 41.388 and ``scan_en`` x
+19.500 um. The LEF gives every pin.
+
+The block owns M1 to M7 over its whole outline. The top routes its signals on
+M2 to M7 (the long buses on M6 and M7 over the tiles), and the tiles use M1 to
+M5. M8 and M9 carry the block's supply mesh. The chip therefore routes no
+signal of its own over the block, and its only connection there is the supply
+from the bumps to the M9 straps. The notch is outside the block.
+
+Supply
+------
+
+VDD and VSS are one domain, 0.7 V typical. The bumps over the block are VDD
+and VSS each on a 50 um grid with 16 um pads. VDD pads are centred at
+(25 + 50i, 25 + 50j) um and VSS pads at (50 + 50i, 50 + 50j) um, so each VSS pad
+stands 25 um from its VDD neighbours in both directions. Only pads wholly over
+the outline count, which gives 48 VDD and 40 VSS pads.
+
+=====  ==========  ======  =============  =====================================
+layer  direction   width   pitch per net  first strap centre
+=====  ==========  ======  =============  =====================================
+M9     vertical    1.6 um  7.143 um       VDD x 3.571, VSS x 7.142 um
+M8     horizontal  1.6 um  7.143 um       VDD y 3.571, VSS y 7.142 um
+=====  ==========  ======  =============  =====================================
+
+The mesh pitch is a seventh of the bump pitch and the two nets are half a
+pitch apart, so a pad of either net covers three M9 straps of its own net,
+centred on it. M7 joins the mesh to M6 straps, which land on the tiles' M5
+supply pins and on M5 straps over the SRAMs (their own pins are on M4).
+
+Sign-off feeds each net at three points on each of the three straps under a
+pad, at the pad's centre and 6 um either side. That makes 432 VDD and 360 VSS
+points on M9, which the floorplan writes to ``build/msd_top/power_sources.toml``
+and which stand under ``[power]`` in ``signoff/msd_top.toml``. The supplies are
+ideal at those points. The drops below therefore hold for bumps at these
+positions only, and the chip's own drop above M9 comes on top of them.
+
+The specification allows a static drop of 3% per rail. Because the levels'
+drops add, we share it as 0.5% inside a tile and 2.5% from the bumps to the
+tile pins and the top's cells.
+
+========  =====  =====  ========================  ============================
+level     rail   share  drop                      run
+========  =====  =====  ========================  ============================
+tile      VDD    0.5%   0.131% (0.92 mV)          tile sign-off
+tile      VSS    0.5%   0.134% (0.94 mV)          tile sign-off
+top       VDD    2.5%   0.678% (4.74 mV),         top sign-off
+                        estimate
+top       VSS    2.5%   0.930% (6.51 mV),         top sign-off
+                        estimate
+sum       worst  3%     1.064%, estimate          both sign-offs
+========  =====  =====  ========================  ============================
+
+The top's worst drops lie at the reorder SRAMs in region S (banks 2 and 0).
+The drop analysis takes each SRAM at the specification's 3 mW and each tile at
+the power of its own run.
+
+========  ===============================  ===================================
+level     power                            run
+========  ===============================  ===================================
+tile      4.791 mW                         tile sign-off, bench test
+                                           ``back_to_back``, func, TT
+top       205.6 mW, estimate (185.1 mW     top sign-off, bench test
+          of it the 16 tiles and 20        ``workload``, func, TT, 7,103 ns
+          SRAMs, 5.63 mW clock, 2.70 mW
+          leakage)
+========  ===============================  ===================================
+
+Activity comes from a simulation without cell delays, so glitch power is left
+out. Twenty copies come to about 4.1 W on this workload (estimate).
+
+Clocks and timing
+-----------------
+
+============  =====  ==============  =====  ==============  ==========================
+clock         pin    func            shift  registers       mean arrival, SS / TT / FF
+                                                            (top sign-off)
+============  =====  ==============  =====  ==============  ==========================
+``core_clk``  west   1,176 ps        10 ns  datapath,       508.2 / 384.8 / 314.6 ps,
+                     (850 MHz)              tiles, SRAMs    estimate
+``ring_clk``  south  10 ns,          10 ns  ring station    155.4 / 118.8 / 98.1 ps
+                     asynchronous           and its
+                                            registers
+============  =====  ==============  =====  ==============  ==========================
+
+The mean arrival is taken over the top's own registers. Every crossing between
+the clocks ends inside the block at a two-flop synchronizer or at a handshake
+register that loads only once the synchronized request shows the data stable,
+bounded by one core period. The chip relates the two clocks in no way.
+
+The block has two modes. In ``func`` the constraints hold ``scan_en`` at 0. In
+``shift`` they hold ``scan_en`` at 1 and both clocks run at 100 MHz. Because
+``scan_en`` is held by case analysis in both modes, no path from it is timed.
+
+Port budgets give the time outside the block. They count from the mean clock
+arrival at the block's registers at each corner, not from the clock pin. The
+constraints (``constraints/msd_top_func.sdc``, ``constraints/msd_top_shift.sdc``)
+take as reference the clock pin of the register nearest that mean, and the
+hand-off SDCs carry the resolved reference pin and its arrival. Minimum delays
+are 0.
+
+================================================  ============  ==========  =====
+ports                                             clock         func        shift
+================================================  ============  ==========  =====
+``smp_valid``, ``smp_data``                       ``core_clk``  470 ps in   5 ns
+``smp_ready``                                     ``core_clk``  470 ps out  5 ns
+``dec_valid``, ``dec_data``                       ``core_clk``  590 ps out  5 ns
+``ring_in_valid``, ``ring_in_data``, ``ring_id``  ``ring_clk``  5 ns in     5 ns
+``ring_out_valid``, ``ring_out_data``             ``ring_clk``  5 ns out    5 ns
+``scan_in[15:0]``, ``scan_out[15:0]``             ``core_clk``  100 ps      5 ns
+``scan_in[16]``, ``scan_out[16]``                 ``ring_clk``  100 ps      5 ns
+================================================  ============  ==========  =====
+
+The scan ports carry no data in ``func``, but they still switch, so they keep
+100 ps outside. The reset pins are asynchronous. Each has an input delay of 0
+and a maximum delay of 1,176 ps to the first stages of its synchronizers, in
+both domains, and no hold check. Sign-off drove every input with a
+``BUFx4_ASAP7_75t_L`` and loaded every output with 4 fF and ``dec_*`` with
+10 fF.
+
+The two ring budgets of 5 ns fill the 10 ns period between them. A link from
+one station to the next is therefore closed with the Liberty views' arcs, the
+chip's wire and the chip's ``ring_clk`` skew between the two copies, not with
+the budgets.
+
+=====================  ========================  ================================
+setting                value                     applies to
+=====================  ========================  ================================
+setup uncertainty      30 ps                     both clocks, both modes
+hold uncertainty       8 ps                      both clocks, both modes
+OCV on cells and nets  0.95 early, 1.05 late     every corner
+OCV on SRAM arcs       0.90 early, 1.10 late     ``fakeram_256x*``, whose views
+                                                 are typical only
+corners                SS (0.63 V, 100 C, max    one set of RC rules serves all
+                       RC), TT, FF (min RC)      three
+=====================  ========================  ================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 38 16 18
+
+   * - result
+     - top
+     - tile
+     - run
+   * - setup, func, SS
+     - +44.8 ps, estimate
+     - +92.2 ps
+     - top / tile sign-off
+   * - setup, func, TT
+     - +354.2 ps, estimate
+     - +200.4 ps
+     - top / tile sign-off
+   * - hold, func, FF
+     - +2.7 ps, estimate
+     - +10.0 ps
+     - top / tile sign-off
+   * - setup, shift, SS
+     - +932.7 ps, estimate
+     - +4,769.9 ps
+     - top / tile sign-off
+   * - hold, shift, FF
+     - +2.7 ps, estimate
+     - +10.0 ps
+     - top / tile sign-off
+   * - port skew, func, SS (at most 58.8 ps)
+     - 26.4 ps over 179 core port registers, 7.1 ps over 27 ring ones
+     - 13.7 ps over 108
+     - top / tile sign-off
+   * - clock slew, TT (at most 60 ps)
+     - 27.0 ps
+     - 26.0 ps
+     - top / tile sign-off
+   * - worst slew and capacitance
+     - slew 168 ps at SS (at most 320 ps), capacitance 7.6 fF at FF (at
+       most 23.04 fF), fanout not limited
+     - \-
+     - top sign-off
+   * - flat top, all 16 tiles
+     - setup +45.0 ps at SS, hold -3.9 ps at FF on 20 endpoints, estimate
+     - \-
+     - own checks, open
+
+The top's smallest hold margin is on the sample inputs (``smp_data`` into the
+splitter's registers, +2.7 ps at FF). Timed flat with all sixteen tiles, the
+same inputs miss hold by up to 3.9 ps, because the mean clock arrival that
+their budget counts from then includes the tiles' registers. This stays open
+in ``signoff/pending``.
+
+Insertion delay and skew at the port registers come from ``make
+check-clocks``, run on the routed layouts of the top and tile sign-off above,
+which writes them to ``build/checks/clocks/``.
+
+.. figures from make check-clocks
+
+============  ===============================  ======  ===================  =====  ==============
+level         port group                       corner  insertion delay      skew   offset from
+                                                       min/max (ps)         (ps)   mean (ps)
+============  ===============================  ======  ===================  =====  ==============
+``msd_top``   ``smp_valid``, ``smp_data``      SS      —                    —      —
+``msd_top``   ``smp_valid``, ``smp_data``      FF      —                    —      —
+``msd_top``   ``smp_ready``                    SS      —                    —      —
+``msd_top``   ``smp_ready``                    FF      —                    —      —
+``msd_top``   ``dec_valid``, ``dec_data``      SS      —                    —      —
+``msd_top``   ``dec_valid``, ``dec_data``      FF      —                    —      —
+``msd_top``   ``ring_in_*``, ``ring_id``       SS      —                    —      —
+``msd_top``   ``ring_in_*``, ``ring_id``       FF      —                    —      —
+``msd_top``   ``ring_out_*``                   SS      —                    —      —
+``msd_top``   ``ring_out_*``                   FF      —                    —      —
+``msd_tile``  inputs                           SS      —                    —      —
+``msd_tile``  inputs                           FF      —                    —      —
+``msd_tile``  outputs                          SS      —                    —      —
+``msd_tile``  outputs                          FF      —                    —      —
+============  ===============================  ======  ===================  =====  ==============
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each enters a
+two-flop synchronizer in its own domain and another in the other domain.
+Both clocks run during reset. No port accepts a transfer while the logic
+behind it is in reset. The rules, with edges counted strictly after the pin
+changes, are in Galley-MSD implementation plan, Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - reset
+     - alone, it
+     - minimum low
+     - at the ports
+   * - ``core_rst_n``
+     - returns the core, the tiles and the core ends of both handshakes to
+       idle. Word and block counts restart at 0, and blocks in flight are
+       lost. The ring keeps its registers and sends the full set again when
+       the reset ends, and no block starts before that set has arrived.
+     - 80 ns (68 ``core_clk`` or 8 ``ring_clk`` cycles)
+     - ``smp_ready`` is low from the third ``core_clk`` edge after the fall to
+       the third after the rise. The first beat taken after it is word 0.
+       ``dec_valid`` is low from the fourth edge after the fall until the
+       first block after the reset is decided.
+   * - ``ring_rst_n``
+     - returns the ring registers to their defaults and the ring ends of both
+       handshakes to idle. The core keeps running on its copy and takes the
+       defaults at a block boundary.
+     - 80 ns
+     - ``ring_out_valid`` is low from the fourth ``ring_clk`` edge after the
+       fall to the fourth after the rise. The first frame acted on starts
+       after an idle cycle that the station has seen, so a frame that starts
+       at the first edge after the reset is a fragment.
+
+Scan
+----
+
+Every flop but the reset synchronizers' is a scan flop, and every clock gate
+takes ``scan_en`` as its test enable. Chains 0 to 15 each run through a share
+of the top's core flops and then through one tile's chain, and chain 16 holds
+the ring-domain flops alone, so no chain mixes clocks. Shifting takes
+``scan_en`` at 1 and both clocks at 100 MHz, and the longest chains load in
+2,314 cycles, 23.1 us.
+
+===============  ======================  ============  ================================  ======
+chains           ports                   clock         contents                          length
+===============  ======================  ============  ================================  ======
+0 to 3, 5 to 15  ``scan_in[k]``,         ``core_clk``  479 top flops, then tile k's      2,314
+                 ``scan_out[k]``                       chain of 1,835
+4                ``scan_in[4]``,         ``core_clk``  474 top flops, then tile 4's      2,309
+                 ``scan_out[4]``                       chain of 1,835
+16               ``scan_in[16]``,        ``ring_clk``  234 ring-domain flops             234
+                 ``scan_out[16]``
+===============  ======================  ============  ================================  ======
+
+The lengths come from ``build/msd_top/reports/scan_chains.txt`` of the top
+layout and the tile's 1,835 registers (tile sign-off). The chains are stitched
+by placement, and the order stands in the hand-off netlist. The scan shift
+simulation of the own checks passed through all 17 chains with these lengths,
+and found chain 4 inverting and the others not.
+
+Ring
+----
+
+The register ring is a byte-wide daisy chain in ``ring_clk``. Each copy's
+``ring_out_valid`` and ``ring_out_data[7:0]`` drive ``ring_in_valid`` and
+``ring_in_data[7:0]`` of the next copy. The first station's inputs and the last
+station's outputs belong to the chip's controller. A station forwards every
+byte two ``ring_clk`` cycles after it enters, so twenty stations add 40 cycles
+(400 ns) around the ring.
+
+``ring_id[4:0]`` is the station number, a static strap. A station answers only
+a frame whose first byte (bits 4:0) equals its ``ring_id``, so every copy takes
+its own number. It must not change while the ring runs, and sign-off treats it
+as a static crossing.
+
+A frame is seven consecutive valid bytes (station, command, address, data bits
+7:0 to 31:24) with at least one idle cycle before and after it. The command is
+0x01 for a read and 0x02 for a write, and the answering station sets bit 7.
+The frame, fragments and the registers are in Galley-MSD interfaces, Ring
+frames and Registers.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views into ``build/handoff/``. The top's netlist and
+parasitics name the ``msd_tile`` instances, so the tile's views come with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - file
+     - what it is
+     - how it is made
+   * - ``msd_top/msd_top.gds``
+     - the block's layout
+     - streamed from the final DEF with the kit's cell layouts and the tile's
+       GDS merged in
+   * - ``msd_top/msd_top.lef``
+     - abstract for placement and routing: the L outline, the signal pins,
+       obstructions on M1 to M7, and the M8 and M9 supply pins
+     - from the final layout
+   * - ``msd_top/msd_top_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - timing models at the ports for SS, FF and TT
+     - one corner per session from the final layout and its extracted
+       parasitics, with the clock propagated, from an SDC without
+       ``set_driving_cell``, so that no assumed driver enters the arcs
+   * - ``msd_top/msd_top.v``
+     - the final netlist, with the 16 tiles and 20 SRAMs as instances
+     - from the final layout
+   * - ``msd_top/msd_top_SS.spef``, ``_FF.spef``, ``_TT.spef``
+     - parasitics of the routed top
+     - extracted from the final layout
+   * - ``msd_top/msd_top_func.sdc``, ``msd_top_shift.sdc``
+     - the constraints of each mode
+     - the project's constraints with the reference pin of the port budgets
+       resolved and its arrival given
+   * - ``msd_tile/msd_tile.lef``, ``_slow.lib``, ``_fast.lib``,
+       ``_typical.lib``, ``.gds``, ``.v``, ``_SS.spef``, ``_FF.spef``,
+       ``_TT.spef``
+     - the tile's views, as the top used them, with its layout, netlist and
+       parasitics
+     - the tile's own flow, its abstract stage for the LEF and Liberty views
+   * - ``reports/``
+     - setup and hold at SS, FF and TT in both modes, slew, capacitance and
+       fanout, the port-register clocks, and the drop per rail
+     - from the same layouts
+   * - ``MANIFEST``
+     - the sha256 of every file and the commit that built them
+     - from the files and the checkout
+
+The views do not model these:
+
+- The SRAMs' timing views are typical only. They serve every corner with a
+  10% derate either way, so every path through an SRAM is an estimate.
+- The top is timed with each tile as a block through the tile's Liberty views.
+  Its timing, power and drop figures rest on that abstract, and flat timing
+  with all tiles differs (hold, above).
+- The SRAMs' power is only what their views and the specification's 3 mW per
+  macro state, and the top's power and drop are estimates for that reason.
+- One set of RC rules serves all three corners, so the three SPEF files carry
+  the same wire capacitance (145.3 pF at the top, top sign-off).
+- The kit's SRAM macros have no drawn layout, and their LEF views stand in
+  the GDS.
+- The drop is computed with ideal supplies at the M9 points, without the
+  chip's bumps, package or grid above M9.
