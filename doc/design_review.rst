@@ -57,7 +57,7 @@ First review
      - Region S at 1.7 W/mm2 reads about 2.85% of drop with one source point per bump.
      - serious
      - Sources are points under each pad; 0.5% tile and 2.5% top; a reorder stack may move to W.
-     - sign-off ir (tile 0.15%); ``check-targets`` sums both levels; the top's figure is listed under Status in the README
+     - sign-off ir (tile 0.138%, top 0.926% in the clean run); ``check-targets`` sums both levels; the top's figure is listed under Status in the README
    * - R9
      - A 20-bit gradient wraps at a 15% tap error.
      - moderate
@@ -121,3 +121,49 @@ Second review
      - serious
      - A frame is seven consecutive valid bytes with idle before and after; fragments never write.
      - top bench ``ring``; passes
+
+Closure review
+--------------
+
+The closure work was checked against the routed layouts and the flat timing
+of the top with all tiles. Each finding was shown by a report line of a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Flat timing misses hold at FF by 3.9 ps on ``smp_data`` into the splitter. The flow's four-scene session read the fast corner's port budgets from a reference register 15 ps after that corner's mean, and the flat view's mean lies 6.4 ps before the top's own.
+     - serious
+     - From the route on, every scene reads constraints resolved in a session of its own corner, as sign-off does; the top's hold margin is 20 ps.
+     - ``make check-flat`` and sign-off slack of the clean run (``runs/11-closure-clean.rst``)
+   * - C2
+     - Hold margins of 10 ps left +2.7 ps at the top and +10.0 ps in the tile at FF, less than the flat view moves.
+     - moderate
+     - Hold margins of 20 ps at the top and 15 ps in the tile, with the reasons in each level's settings.
+     - sign-off slack and ``make check-clocks`` of the clean run
+   * - C3
+     - The routed ECO took setup from +230 ps to +28 ps. The scan enable's tree had no wire in the estimates, since case analysis holds it, so its routed nets broke slew; the ECO's design repair then buffered 838 nets against its own targets, which are tighter than the libraries' limits.
+     - serious
+     - The design repair before routing runs with the scan enable free, and the ECO repairs design limits only where a limit is broken.
+     - ECO report of the clean run, before and after; sign-off electrical
+   * - C4
+     - The cell counts were held to the specification's estimates, which a design at the plan's widths cannot meet (tile 13,729 against 24,000).
+     - moderate
+     - The plan's Size section derives the planned size unit by unit; ``check-targets`` holds each unit to it within 20%.
+     - ``make check-targets``; seen to fail with a unit removed and with a unit doubled
+   * - C5
+     - Insertion delay and skew at the port registers were not measured across the hierarchy, where the flat mean moves every top port budget.
+     - moderate
+     - ``make check-clocks`` measures both levels and the flat view at SS and FF in both modes, against 5% of the period and against each level's hold margin.
+     - ``make check-clocks`` of the clean run; seen to fail at the old margins
+   * - C6
+     - The landing check kept one build folder between runs, so its stamps could skip synthesis, placement and the proof.
+     - moderate
+     - Each landing check starts from a new, empty folder and removes it at the end.
+     - ``.ci/run``; clean-clone trial in ``runs/11-closure-clean.rst``

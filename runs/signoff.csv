@@ -1,28 +1,28 @@
 name,figure,value
 msd_tile,bench_symbols_per_tile_cycle,0.889
-msd_tile,cell_area_um2,1995.04
+msd_tile,cell_area_um2,2040.73
 msd_tile,core_area_um2,3290.41
 msd_tile,die_area_um2,3338.5
 msd_tile,excepted_endpoints,0
 msd_tile,exceptions,2
-msd_tile,hold_slack_ns,0.009955
+msd_tile,hold_slack_ns,0.01472
 msd_tile,period_ns,1.176
-msd_tile,power_mw,4.79065
-msd_tile,setup_slack_ns,0.092159
+msd_tile,power_mw,4.88429
+msd_tile,setup_slack_ns,0.091753
 msd_tile,synth_cells,11864
 msd_tile,timed_endpoints,7470
-msd_tile,wire_length_um,60760.3
+msd_tile,wire_length_um,61262.9
 msd_top,bench_symbols_per_tile_cycle,0.889
-msd_top,cell_area_um2,6948.99
+msd_top,cell_area_um2,7192.94
 msd_top,core_area_um2,167924
 msd_top,die_area_um2,168052
 msd_top,excepted_endpoints,488
 msd_top,exceptions,18
-msd_top,hold_slack_ns,0.002687
+msd_top,hold_slack_ns,0.019135
 msd_top,max_delays_ns,1.176
 msd_top,period_ns,1.176
-msd_top,power_mw,205.56
-msd_top,setup_slack_ns,0.04478
-msd_top,synth_cells,18501
+msd_top,power_mw,207.267
+msd_top,setup_slack_ns,0.09732
+msd_top,synth_cells,18496
 msd_top,timed_endpoints,38604
-msd_top,wire_length_um,922585
+msd_top,wire_length_um,847328

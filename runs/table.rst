@@ -19,6 +19,7 @@ run  record                          stage       WNS    TNS  hold   overflow  DR
 5    ``02-strict-stages``            final       +86.5  0    +10.5  0         0      2014
 6    ``03-signoff``                  sign-off    +91.4  0    +9.0   0         0      1991
 7    ``10-signoff-top``, tile        sign-off    +92.2  0    +10.0  0         0      1995
+8    ``11-closure-clean``, tile      sign-off    +91.8  0    +14.7  0         0      2041
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
 
 Top level
@@ -38,4 +39,5 @@ run  record                          stage       WNS     TNS  hold   overflow  D
 9    ``09-top-route-closure``, J     route       +195.7  0    +2.6   0         0      \-
 10   ``10-signoff-top``, first       sign-off    +45.4   0    +2.9   0         2      6949
 11   ``10-signoff-top``, second      sign-off    +44.8   0    +2.7   0         0      6949
+12   ``11-closure-clean``, top       sign-off    +97.3   0    +19.1  0         0      7193
 ===  ==============================  ==========  ======  ===  =====  ========  =====  ==========

@@ -14,61 +14,74 @@ tap update and a register ring station. The design is built in ASAP7 for
 
 ## Targets and results
 
-Figures come from the layouts that commit `7713eaf` builds and the runs named
-in the last column (records in `runs/`).
+Figures come from one `make signoff` from a clean clone of commit `bf0b476`
+into an empty build folder (`runs/11-closure-clean.rst`). The top's figures
+rest on the tile's views and on the SRAMs' typical-only views, so they are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1,176 ps, setup slack at least 0 | tile +92.2 ps, top +44.8 ps (sign-off, extracted) | `runs/10-signoff-top.rst` |
-| hold at FF | at least 0 | tile +10.0 ps, top +2.7 ps (sign-off); flat timing -3.9 ps on the sample inputs (open) | same, `make check-flat` |
-| survivor-select loop | one cycle, no exception, no retiming | no exception names the loop; worst loop slack +100.9 ps at SS on the routed tile | `make check-targets` |
+| core clock at SS, 0.63 V, 100 C | 1,176 ps, setup slack at least 0 | tile +91.8 ps, top +97.3 ps (sign-off, extracted); flat +91.7 ps | `runs/11-closure-clean.rst`, `make check-flat` |
+| hold at FF | at least 0 | tile +14.7 ps, top +19.1 ps (sign-off); flat +13.7 ps | same |
+| survivor-select loop | one cycle, no exception, no retiming | no exception names the loop; worst loop slack +105.3 ps at SS on the routed tile | `make check-targets` |
 | throughput | at least 0.88 new symbols per tile cycle | 0.889 (top `workload`, tile `back_to_back`) | sign-off bench |
 | tile starting utilization | 56% | 56.0% | `make check-targets` |
-| plain channels | 12 um at most | 10.03 um widest | `make check-targets`, routed top |
-| routing layers | tile M1 to M5; top M1 to M7, M8 and M9 power | as specified; sign-off routing passes at both levels | `runs/10-signoff-top.rst` |
-| static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.13%, top 0.93%, sum 1.06% | same, `make check-targets` |
-| SLVT share | 35% of cells at most | tile 4.9%, top 4.6%, all 4.9% | `make check-targets` |
-| cells | tile about 24,000, top about 14,000, about 400,000 in all | tile 13,729, top 40,337 (placed), 260,001 in all | `make check-targets` (open) |
+| plain channels | 12 um at most | 10.03 um widest | `make check-targets` |
+| routing layers | tile M1 to M5; top M1 to M7, M8 and M9 power | as specified; sign-off routing passes at both levels | `runs/11-closure-clean.rst` |
+| static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.138%, top 0.926%, sum 1.064% | same, `make check-targets` |
+| SLVT share | 35% of cells at most | tile 4.7%, top 7.0%, all 5.1% | `make check-targets` |
+| port registers | within 5% of the period of the budgets' mean, flat move within the hold margin | 144 items pass; the flat view moves the top's core groups by +5.0 ps at FF | `make check-clocks` |
+| cells | estimates: tile about 24,000, top about 14,000, about 400,000 in all | tile 14,363 (planned 12,400 to 15,700), top 45,106 (planned 32,400 to 47,800), 274,914 in all (planned 230,800 to 299,000); the top's 9,953 hold buffers are over their planned 8,000 (open) | `make check-targets` |
 | SRAMs | 20 | 16 `fakeram_256x128`, 4 `fakeram_256x64` | routed top |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, top SIGNOFF PASS | `runs/10-signoff-top.rst` |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, top SIGNOFF PASS | `runs/11-closure-clean.rst` |
+
+The cell counts do not meet the specification's estimates, and the design is
+not padded to reach them. The tile holds every unit at the widths of the plan
+(1,835 registers), and about 1,100 of those registers are storage (delay
+lines, history, reference copies) that needs little logic, so the tile comes
+to about 14,000 cells. The top's own logic is 18,496 cells; the layout adds
+the repeaters on the write bus and the gradient buses, the hold buffers and
+the clock tree. The plan's Size section derives the planned size unit by
+unit, and `make check-targets` holds each unit to it.
 
 ## Status
 
-Both levels are routed to GDS and each whole `signoff run` gives SIGNOFF
-PASS (`runs/10-signoff-top.rst`). Two of the project's own targets stay open.
+Both levels pass their whole sign-off runs in one clean `make signoff`, and
+the reset, scan shift, flat timing and port-register clock checks pass. The
+design is not yet released: release 1.0 is not signed off, and three items
+stay open in `signoff/pending`.
 
 Closed:
 
 - Specification, model and RTL at full size, with `NUM_TILES` = 16. The RTL is
   frozen, and the outline is fixed (`doc/plan.rst`, RTL freeze and outline).
-- Both benches pass against the model's vectors, and their coverage and mutant
-  checks pass at both levels. The SRAM model bench passes and fails on the kit's models.
-- `msd_tile` and `msd_top`: RTL to GDS, and SIGNOFF PASS at both levels. The
-  top's route closure is in `runs/09-top-route-closure.rst`: tree buffers in
-  their regions, the LMS in region W, tiles on their track grid, and a tile
-  view with its pin wires and via cuts.
-- Own checks: four-state reset and scan shift through all chains pass at both
-  levels, and so do the SLVT share, utilization, channel, IR sum and loop
-  targets.
+  The locked limits hold the outline as a goal, which both levels meet.
+- Both benches, coverage and mutants pass at both levels.
+- Flat hold at FF: +13.7 ps, from -3.9 ps. The flow now reads each corner's
+  port budgets as sign-off does, and the hold margins are 20 ps at the top and
+  15 ps in the tile (`runs/11-closure-clean.rst`).
+- The routed ECO keeps setup: +96.9 ps after it against +97.2 ps before.
+- The landing check starts from a new, empty build folder.
 
 Open (listed in `signoff/pending`):
 
-- Flat timing of the top with all 16 tiles misses hold at FF by up to 3.9 ps
-  on 20 endpoints; the worst are the sample inputs into the splitter, whose
-  port budget counts from the mean clock arrival, which the flat view moves.
-  Sign-off with the tile's views gives +2.7 ps.
-- The cell counts are off the estimates: the tile is about half of 24,000
-  and the top is over 14,000, mostly repeaters and hold buffers on the long
-  buses. The plan's Size section gives the reason. The design is not padded.
-- Weak points: hold at the top is +2.7 ps at FF, and the top's figures rest on
-  the tile's views and on the SRAMs' typical-only views.
+- The top's hold buffers (9,953) are over the plan's bound of 8,000, which was
+  set from layouts with a 10 ps hold margin. Every other unit and total is
+  within its plan.
+- `make handoff` has not built the views from the clean run's layouts. Its
+  first call rebuilt the top from synthesis, because the stamps named the
+  tile's views once they existed, and it was stopped. The stamps now follow
+  `views.txt`, but the views are unbuilt and unchecked on these layouts.
+- `signoff run --release` has not run, so 1.0 is not released.
+- Weak points: the top's figures rest on the tile's views and on the SRAMs'
+  typical-only views, and the sign-off drc samples windows of the top.
 
 ## Layout
 
 | level | outline | cells | macros |
 |---|---|---|---|
-| `msd_tile` | 84.0 x 39.7 um, pins on the west edge (M4), M5 supply straps | 13,729 placed | none |
-| `msd_top` | L of 446.8 x 376.1 um less a 223.4 x 188.1 um northeast notch, 126,039 um2 | 40,337 placed | 16 tiles, 16 `fakeram_256x128`, 4 `fakeram_256x64` |
+| `msd_tile` | 39.744 x 84.0 um, pins on the west edge (M4), M5 supply straps | 14,363 placed | none |
+| `msd_top` | L of 446.8 x 376.1 um less a 223.4 x 188.1 um northeast notch, 126,039 um2 | 45,106 placed | 16 tiles, 16 `fakeram_256x128`, 4 `fakeram_256x64` |
 
 The routed layouts are in `runs/msd_tile_routed.png` and
 `runs/msd_top_routed.png`, the placed ones in `runs/msd_tile_placed.png` and
@@ -86,12 +99,31 @@ OpenROAD, KLayout, Verilator and Python 3 with NumPy.
 | `make ci` | the test command: model tests, benches and mutants, the tile through placement with its equivalence proof, floorplan check and early sign-off |
 | `make gds-msd_tile abstract-msd_tile` | the tile from RTL to GDS and its views for the top |
 | `make gds-msd_top` | the top from RTL to GDS, with the tile's views |
-| `make checks` | the project's own checks (reset, scan shift, targets, flat timing) |
+| `make checks` | the project's own checks (reset, scan shift, targets, flat timing, port-register clocks) |
+| `make signoff THREADS=8 SIGNOFF_FLAGS=--record` | both levels from a clean checkout to GDS, each level's whole sign-off run, then `make checks` |
+| `make handoff` | the hand-off views, reports and manifest in `build/handoff/`, checked as they are written |
 | `signoff run signoff/NAME.toml` | the sign-off of one level |
 
 `build/` is a link to a folder under `/var/cache`, made by hand. Every stage
 saves its database and runs again only when the content of its inputs
 changes.
+
+## Hand-off views
+
+`make handoff` writes the views that chip integration reads into
+`build/handoff/`, from the same final databases and sign-off outputs that
+`make signoff` leaves, so a built checkout only copies and writes them:
+
+| folder | views |
+|---|---|
+| `msd_top/` | GDS with the tiles merged, LEF abstract (the L as obstructions within the bounding box, M8 and M9 supply pins), Liberty at SS, FF and TT (one corner a session, from constraints without driving cells), netlist with the tile as a module, SPEF per corner, one stand-alone SDC per mode with the resolved reference register and its arrival in a comment |
+| `msd_tile/` | the tile's LEF and Liberty as the top reads them, GDS, netlist, SPEF |
+| `reports/` | setup and hold at SS, FF and TT in both modes, slew, capacitance and fanout, port-register clocks, IR drop per rail and its sum; figures that rest on the tile's views or on the typical-only SRAM views are marked as estimates |
+| `MANIFEST` | every file with its SHA-256 and the commit it was built from |
+
+The last step reads every view back (LEF pins, Liberty arcs, netlist link,
+SDC names) and checks the manifest. `doc/integration.rst` describes the views,
+the outline, pins, supply, clocks, resets, scan and the ring for integration.
 
 ## Documents
 
@@ -101,6 +133,9 @@ changes.
   requests meet
 - `doc/design_review.rst`: the review findings and the test or run that
   covers each
+- `doc/integration.rst`: notes for chip integration and the hand-off views
+- `tools/README.rst`: the tools the flow uses, their versions and which one
+  runs each step
 - `runs/`: one record per run that decided something, and the run table
 
 The project writes its own simulation models of the two SRAM macros
