@@ -59,7 +59,7 @@ define abstract_views
 	        -log $(BUILD)/$*/logs/abstract_$$corner.log -exit tools/layout_stage.tcl > /dev/null 2>&1 \
 	        || { tail -20 $(BUILD)/$*/logs/abstract_$$corner.log; exit 1; }; \
 	done
-	cd $(BUILD)/$*/abstract && ls *.lef *.lib > $(notdir $@)
+	cd $(BUILD)/$*/abstract && sha256sum $*.lef $*_slow.lib $*_fast.lib > $(notdir $@)
 endef
 
 # PORT REFERENCES
