@@ -17,15 +17,15 @@ msd_top_RTL := $(shell $(PYTHON) -c 'import json; \
     print(" ".join(f for f in json.load(open("$(msd_top_DESIGN)"))["files"] if f not in tile))')
 
 # MACROS
-# The tile's views come from its own flow. The SRAM views are the kit's. Once
-# the views exist, the top follows them by content alone, so that no step of
-# the top builds the tile again. From a clean checkout it waits for the tile's
-# flow.
+# The tile's views come from its own flow. The SRAM views are the kit's. The
+# top follows the tile's views through views.txt, which holds their checksums.
+# Naming the views themselves once they existed changed the stamps' input
+# lists between a clean build and the next make call, which then built the
+# top again from synthesis.
 msd_top_TILE_LEF ?= $(BUILD)/msd_tile/abstract/msd_tile.lef
 msd_top_TILE_LIB ?= $(BUILD)/msd_tile/abstract/msd_tile_slow.lib
 msd_top_TILE_FAST_LIB ?= $(BUILD)/msd_tile/abstract/msd_tile_fast.lib
-msd_top_TILE_VIEWS ?= $(if $(wildcard $(msd_top_TILE_LEF) $(msd_top_TILE_LIB) $(msd_top_TILE_FAST_LIB)),\
-    $(msd_top_TILE_LEF) $(msd_top_TILE_LIB) $(msd_top_TILE_FAST_LIB),$(BUILD)/msd_tile/abstract/views.txt)
+msd_top_TILE_VIEWS ?= $(BUILD)/msd_tile/abstract/views.txt
 msd_top_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(msd_top_TILE_LEF)
 msd_top_SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 
