@@ -94,10 +94,14 @@ most 3.8 ps (``u_tile_10``).
 Not run or not checked
 ----------------------
 
-- ``make handoff`` was started on the clean build and stopped: the stamps
-  named the tile's views themselves once they existed, so the second make call
-  rebuilt the top from synthesis, which would have made the sign-off stale.
-  The stamps now follow ``views.txt``, which holds the views' checksums.
+- ``make handoff`` was first started on the clean build and stopped: the
+  stamps named the tile's views themselves once they existed, so the second
+  make call rebuilt the top from synthesis. The stamps now follow
+  ``views.txt``, which holds the views' checksums, and a second call on the
+  lead build ran nothing. ``make handoff`` at commit ``923a2d1`` on the clean
+  build then rebuilt the top once more under the new stamps, to the same
+  final DEF and GDS byte for byte, reused the sign-off runs and ended with
+  ``HANDOFF PASS: 20 views, 150 files in MANIFEST``.
 - ``signoff run --release`` was not run.
 - The sign-off drc samples windows of the top; other seeds may find more.
 - The top's figures rest on the tile's views and on the SRAMs' typical-only

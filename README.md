@@ -48,7 +48,7 @@ unit, and `make check-targets` holds each unit to it.
 
 Both levels pass their whole sign-off runs in one clean `make signoff`, and
 the reset, scan shift, flat timing and port-register clock checks pass. The
-design is not yet released: release 1.0 is not signed off, and three items
+design is not yet released: release 1.0 is not signed off, and two items
 stay open in `signoff/pending`.
 
 Closed:
@@ -62,16 +62,15 @@ Closed:
   15 ps in the tile (`runs/11-closure-clean.rst`).
 - The routed ECO keeps setup: +96.9 ps after it against +97.2 ps before.
 - The landing check starts from a new, empty build folder.
+- `make handoff` built every view from the clean run's layouts at commit
+  `923a2d1` and read each one back (HANDOFF PASS: 20 views, 150 files in
+  the manifest).
 
 Open (listed in `signoff/pending`):
 
 - The top's hold buffers (9,953) are over the plan's bound of 8,000, which was
   set from layouts with a 10 ps hold margin. Every other unit and total is
   within its plan.
-- `make handoff` has not built the views from the clean run's layouts. Its
-  first call rebuilt the top from synthesis, because the stamps named the
-  tile's views once they existed, and it was stopped. The stamps now follow
-  `views.txt`, but the views are unbuilt and unchecked on these layouts.
 - `signoff run --release` has not run, so 1.0 is not released.
 - Weak points: the top's figures rest on the tile's views and on the SRAMs'
   typical-only views, and the sign-off drc samples windows of the top.
