@@ -18,9 +18,13 @@ Sources of figures
 ------------------
 
 Every figure below names one of these runs. Commit 7713eaf holds the flow that
-built the layouts, and commit 6e94ae4 adds only the run records to it. The
-figures will be refreshed from the next clean run, and they stand in the
-tables alone.
+built the first layouts, and commit 6e94ae4 adds only the run records to it.
+The clean run of commit ``bf0b476`` (``runs/11-closure-clean.rst``) rebuilt
+both levels with larger hold margins. The port-register clocks and the hold
+figures of the sample inputs below come from it. The other tables still give
+the figures of 6e94ae4; the clean run's sign-off figures (tile +91.8 ps setup
+and +14.7 ps hold, top +97.3 ps and +19.1 ps, IR drop 0.138% and 0.926%,
+207.3 mW) are in its record and in the README.
 
 =================  ============================================================
 run                what it is
@@ -271,37 +275,38 @@ corners                SS (0.63 V, 100 C, max    one set of RC rules serves all
      - \-
      - own checks, open
 
-The top's smallest hold margin is on the sample inputs (``smp_data`` into the
-splitter's registers, +2.7 ps at FF). Timed flat with all sixteen tiles, the
-same inputs miss hold by up to 3.9 ps, because the mean clock arrival that
-their budget counts from then includes the tiles' registers. This stays open
-in ``signoff/pending``.
+With the top's hold margin of 20 ps, the sample inputs keep +19.1 ps at FF in
+sign-off and the flat view of the whole block keeps +13.7 ps
+(``runs/11-closure-clean.rst``).
 
 Insertion delay and skew at the port registers come from ``make
-check-clocks``, run on the routed layouts of the top and tile sign-off above,
-which writes them to ``build/checks/clocks/``.
-
-.. figures from make check-clocks
+check-clocks``, which writes them to ``build/checks/clocks/``.
 
 ============  ===============================  ======  ===================  =====  ==============
 level         port group                       corner  insertion delay      skew   offset from
                                                        min/max (ps)         (ps)   mean (ps)
 ============  ===============================  ======  ===================  =====  ==============
-``msd_top``   ``smp_valid``, ``smp_data``      SS      —                    —      —
-``msd_top``   ``smp_valid``, ``smp_data``      FF      —                    —      —
-``msd_top``   ``smp_ready``                    SS      —                    —      —
-``msd_top``   ``smp_ready``                    FF      —                    —      —
-``msd_top``   ``dec_valid``, ``dec_data``      SS      —                    —      —
-``msd_top``   ``dec_valid``, ``dec_data``      FF      —                    —      —
-``msd_top``   ``ring_in_*``, ``ring_id``       SS      —                    —      —
-``msd_top``   ``ring_in_*``, ``ring_id``       FF      —                    —      —
-``msd_top``   ``ring_out_*``                   SS      —                    —      —
-``msd_top``   ``ring_out_*``                   FF      —                    —      —
-``msd_tile``  inputs                           SS      —                    —      —
-``msd_tile``  inputs                           FF      —                    —      —
-``msd_tile``  outputs                          SS      —                    —      —
-``msd_tile``  outputs                          FF      —                    —      —
+``msd_top``   ``smp_valid``, ``smp_data``      SS      570.4 / 576.7        6.3    +0.2 to +6.5
+``msd_top``   ``smp_valid``, ``smp_data``      FF      339.9 / 345.3        5.4    -1.7 to +3.7
+``msd_top``   ``smp_ready``                    SS      576.5 / 582.4        5.9    +6.3 to +12.2
+``msd_top``   ``smp_ready``                    FF      343.2 / 347.3        4.1    +1.6 to +5.7
+``msd_top``   ``dec_valid``, ``dec_data``      SS      573.7 / 586.2        12.5   +3.5 to +16.0
+``msd_top``   ``dec_valid``, ``dec_data``      FF      338.3 / 345.6        7.3    -3.3 to +3.9
+``msd_top``   ``ring_in_*``, ``ring_id``       SS      141.6 / 153.0        11.4   -3.9 to +7.5
+``msd_top``   ``ring_in_*``, ``ring_id``       FF      88.8 / 94.9          6.1    -2.1 to +4.0
+``msd_top``   ``ring_out_*``                   SS      141.5 / 152.2        10.7   -4.0 to +6.7
+``msd_top``   ``ring_out_*``                   FF      88.7 / 94.4          5.7    -2.2 to +3.5
+``msd_tile``  inputs                           SS      135.2 / 137.9        2.7    -3.6 to -1.0
+``msd_tile``  inputs                           FF      78.2 / 80.2          2.0    -3.8 to -1.8
+``msd_tile``  outputs                          SS      134.4 / 154.0        19.6   -4.4 to +15.1
+``msd_tile``  outputs                          FF      79.0 / 94.5          15.5   -3.0 to +12.4
 ============  ===============================  ======  ===================  =====  ==============
+
+The flat view with all sixteen tiles moves every core-clock group of the top
+by +5.0 ps at FF and +14.3 ps at SS, since the tiles' registers join the mean
+that the budgets count from; each tile's port registers move by at most
+3.8 ps. These figures come from ``make check-clocks`` on the clean run of
+commit ``bf0b476`` (``runs/11-closure-clean.rst``), functional mode.
 
 Resets
 ------

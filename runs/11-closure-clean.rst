@@ -31,7 +31,7 @@ the mean clock arrival, and two views moved that reference:
   chooses, so the flow read hold on the sample inputs 15 ps better than
   sign-off (+15.7 ps against +0.6 ps on ``smp_data[57]`` of the same layout).
 - The flat view's mean counts the tiles' registers and lies 6.4 ps before the
-  top's own at FF (14.4 ps at SS).
+  top's own at FF on the layouts of commit ``6e94ae4``.
 
 From the route on, each scene now reads its constraints as resolved on the
 built tree in a session of its corner alone (``flow/references.tcl``). The
