@@ -91,6 +91,15 @@ registers lie 3.3 to 8.7 ps after the flat mean, and the flat view moves every
 core-clock group of the top by +5.0 ps; each tile's port registers move by at
 most 3.8 ps (``u_tile_10``).
 
+Landing check
+-------------
+
+A clean-clone trial of commit ``923a2d1`` (``.ci/run`` with an empty HOME)
+passed in 21.2 minutes. It built in its own new folder and removed it at the
+end. An earlier trial failed at exit, because its clean-up removed ``build/``
+where it was a folder left by a stopped trial; the clean-up now removes only
+its own link.
+
 Not run or not checked
 ----------------------
 
