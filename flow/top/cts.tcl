@@ -189,7 +189,9 @@ estimate_parasitics -placement
 repair_design_scan_enable_free
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+with_crossing_hold_margin {
+    repair_timing -hold -hold_margin $hold_margin
+}
 set_dont_use $hold_delay_cells
 settle_regions
 detailed_placement

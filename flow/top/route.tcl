@@ -31,7 +31,9 @@ estimate_parasitics -global_routing
 report_scenes $reports/route_global_scenes.txt
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+with_crossing_hold_margin {
+    repair_timing -hold -hold_margin $hold_margin
+}
 set_dont_use $hold_delay_cells
 global_route -start_incremental
 settle_regions

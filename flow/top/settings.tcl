@@ -116,15 +116,29 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # Setup reads worse on global routes than once extracted, so detailed routing
 # starts from global routes that miss by no more than the floor.
 #
+# The hold margin of 10 ps covers what sign-off reads apart from the flow on
+# the top's own paths, which flat timing times as the top does, on the same
+# netlist and parasitics.
+#
 # Flat timing with all tiles puts the mean clock arrival, from which the port
 # budgets count, 6.4 ps earlier at FF than the top's own view does, since the
 # tiles' registers join the mean. With a hold margin of 10 ps the sample
-# inputs then missed hold by 3.9 ps in flat timing. The margin of 20 ps keeps
-# about 10 ps in both views. Setup has room for it: the hold buffers go on
-# input and feeder paths with hundreds of picoseconds of setup slack.
+# inputs then missed hold by 3.9 ps in flat timing. Paths into and out of the
+# tiles are timed through the tiles' views here and through their netlists in
+# flat timing. These crossings keep a margin of 20 ps, about 10 ps in both
+# views. A margin of 20 ps everywhere took 9,953 hold buffers against 3,362 at
+# 10 ps (layouts of bf0b476 and 6e94ae4), nearly all on short paths between
+# the top's own registers, which no other view moves.
 set setup_margin 20
-set hold_margin 20
+set hold_margin 10
+set crossing_hold_margin 20
+set crossing_blocks {msd_tile}
 set global_route_slack_floor -30
+
+# A load pin that the routed wires take over its slew limit gets a buffer of
+# this size halfway along its wire in the ECO (mend_slew_violators), as
+# strong as the setup repair's repeaters on the long buses.
+set slew_mend_buffer BUFx12f_ASAP7_75t_L
 
 # Hold repair may take the kit's delay cells, which the library's general bar
 # on the weakest cells keeps from every other repair. With buffers alone, the
