@@ -150,15 +150,17 @@ check-flat:
 # flat mean for top ports in the flat view, each tile's own mean for its
 # pins), because the port budgets were set against sign-off's 5% (58.8 ps at
 # 1,176 ps). Each end of a group's offset may move from the level view to the
-# flat one by at most the hold margin that the level's repair keeps
-# (hold_margin in its settings.tcl), because the move comes straight off hold.
+# flat one by at most the hold margin that the level's repair keeps at its
+# port registers (crossing_hold_margin in its settings.tcl where it sets one,
+# hold_margin otherwise), because the move comes straight off hold.
 # A tile's move is taken against the top's own mean, from the top's clock pin
 # arrival plus the tile's own arrival from the start of its tree.
 .PHONY: check-clocks
 CLOCK_OFFSET_PCT ?= 5
-hold_margin = $(shell sed -n 's/^set hold_margin \([0-9.]*\)$$/\1/p' $($(1)_FLOW)/settings.tcl)
-CLOCK_SHIFT_PS_msd_tile ?= $(call hold_margin,msd_tile)
-CLOCK_SHIFT_PS_msd_top ?= $(call hold_margin,msd_top)
+hold_margin = $(shell sed -n 's/^set $(2)hold_margin \([0-9.]*\)$$/\1/p' $($(1)_FLOW)/settings.tcl)
+port_hold_margin = $(or $(call hold_margin,$(1),crossing_),$(call hold_margin,$(1)))
+CLOCK_SHIFT_PS_msd_tile ?= $(call port_hold_margin,msd_tile)
+CLOCK_SHIFT_PS_msd_top ?= $(call port_hold_margin,msd_top)
 CLOCK_LEVELS := msd_tile msd_top
 CLOCK_SDC_func := FUNC
 CLOCK_SDC_shift := SHIFT
