@@ -20,6 +20,25 @@ SIGNATURES = {
 }
 
 
+LIB_VIEW = re.compile(r"^(\S+)_(fast|typical|slow)\.lib$")
+CORNER_ORDER = ("fast", "typical", "slow")
+CORNER_STEP = 0.1
+ARC = re.compile(r"timing_type\s*:\s*\"?rising_edge\"?\s*;(.*?)(?=\btiming\s*\(|\Z)", re.S)
+TABLE = re.compile(r"\bcell_(?:rise|fall)\s*\([^)]*\)\s*\{(.*?)\}", re.S)
+VALUES = re.compile(r"values\s*\((.*?)\)\s*;", re.S)
+
+
+def clock_to_output(text):
+    """Every delay of the cell_rise and cell_fall tables of rising-edge arcs."""
+    delays = []
+    for arc in ARC.finditer(text):
+        for table in TABLE.finditer(arc.group(1)):
+            for values in VALUES.finditer(table.group(1)):
+                for number in re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", values.group(1)):
+                    delays.append(float(number))
+    return delays
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as file:
@@ -72,6 +91,38 @@ def main():
             faults.append(f"{view} does not say what its port budgets count from")
         if "-reference_pin" not in text:
             faults.append(f"{view} has no resolved reference pin")
+
+    # CORNERS
+    # A timing view written with several corners loaded took the slow
+    # corner's clock-to-output into the fast view, which hides hold misses
+    # in the chip. Each level's views must order their clock-to-output delays
+    # by corner: the median of every rising-edge arc's delays rises from fast
+    # to typical to slow by at least CORNER_STEP.
+    levels = {}
+    for view in args.views:
+        match = LIB_VIEW.match(os.path.basename(view))
+        if match and os.path.isfile(os.path.join(args.folder, view)):
+            levels.setdefault(match.group(1), {})[match.group(2)] = os.path.join(args.folder, view)
+    for level, views in sorted(levels.items()):
+        medians = {}
+        for corner in CORNER_ORDER:
+            if corner not in views:
+                faults.append(f"{level} has no {corner} timing view")
+                continue
+            with open(views[corner], encoding="latin-1") as file:
+                delays = clock_to_output(file.read())
+            if not delays:
+                faults.append(f"{os.path.basename(views[corner])} has no clock-to-output arc")
+                continue
+            delays.sort()
+            medians[corner] = delays[len(delays) // 2]
+        if len(medians) == len(CORNER_ORDER):
+            text = ", ".join(f"{corner} {medians[corner]:.1f}" for corner in CORNER_ORDER)
+            for faster, slower in zip(CORNER_ORDER, CORNER_ORDER[1:]):
+                if medians[slower] < medians[faster] * (1 + CORNER_STEP):
+                    faults.append(f"{level}: clock-to-output medians ({text}) do not rise from {faster} to {slower} "
+                                  f"by {CORNER_STEP:.0%}; was a view written with several corners loaded?")
+            print(f"hand-off: {level} clock-to-output medians {text}")
 
     # MANIFEST
     manifest = os.path.join(args.folder, "MANIFEST")
