@@ -13,16 +13,16 @@ msd_tile,synth_cells,11864
 msd_tile,timed_endpoints,7470
 msd_tile,wire_length_um,61262.9
 msd_top,bench_symbols_per_tile_cycle,0.889
-msd_top,cell_area_um2,7192.94
+msd_top,cell_area_um2,6851.94
 msd_top,core_area_um2,167924
 msd_top,die_area_um2,168052
 msd_top,excepted_endpoints,488
 msd_top,exceptions,18
-msd_top,hold_slack_ns,0.019135
+msd_top,hold_slack_ns,0.010004
 msd_top,max_delays_ns,1.176
 msd_top,period_ns,1.176
-msd_top,power_mw,207.267
-msd_top,setup_slack_ns,0.09732
+msd_top,power_mw,207.263
+msd_top,setup_slack_ns,0.118856
 msd_top,synth_cells,18496
 msd_top,timed_endpoints,38604
-msd_top,wire_length_um,847328
+msd_top,wire_length_um,877142
