@@ -167,3 +167,65 @@ of the top with all tiles. Each finding was shown by a report line of a run.
      - moderate
      - Each landing check starts from a new, empty folder and removes it at the end.
      - ``.ci/run``; clean-clone trial in ``runs/11-closure-clean.rst``
+   * - C7
+     - A hold margin of 20 ps on every path of the top took 9,953 hold buffers, over the planned 8,000, nearly all on short paths between the top's own registers (reorder 2,539, feeders 1,974, LMS 1,425), which no other view moves.
+     - moderate
+     - 10 ps on the top's own paths, and 20 ps at the 1,109 capture clock pins behind the data inputs and at and behind the tiles, set as hold uncertainty during each hold repair (``crossing_hold_margin`` in the top's settings).
+     - ``make check-targets`` (4,494 hold buffers), sign-off slack, ``make check-flat`` and ``make check-clocks`` of the release run (``runs/12-release.rst``)
+   * - C8
+     - One load pin 3.8 ps over its slew limit after routing made the ECO's design repair re-plan 713 nets against its own targets, and setup fell from +117.9 to +36.4 ps.
+     - serious
+     - The ECO gives each load pin over its slew limit one buffer halfway along its wire and routes only that buffer; the design repair runs only if a limit is still broken.
+     - ECO report and sign-off electrical of the release run
+
+Hand-off review
+---------------
+
+The hazards below were met while the views and the integration notes were
+written. Each names the check that covers it, or says that none does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A timing view written with several corners loaded takes the slow corner's clock-to-output into the fast view, which hides hold misses in the chip.
+     - serious
+     - Every Liberty view, the tile's and the top's, is written in a session of its own corner.
+     - ``scripts/check_handoff.py`` in ``make handoff``: each level's clock-to-output medians must rise from fast to typical to slow by 10%; seen to fail with the tile's slow view copied over its fast one
+   * - H2
+     - The constraints' driving cell on the clock port enters every arc of a timing model, so the chip would read hold at the block's pins better than it is.
+     - serious
+     - The views are written from the functional constraints without ``set_driving_cell``.
+     - no own check reads the arcs for a driver's delay; the filter stands in ``tools/tools.mk`` and ``tools/handoff.mk``
+   * - H3
+     - The reset and crossing exceptions end at inner registers, which a model of the ports leaves out, so a reset pin could come out untimed.
+     - moderate
+     - The model times each reset pin as a plain input of its clock, which is tighter than the constraints.
+     - read-back in ``make handoff``: every port that the constraints do not hold has an arc in each corner's view
+   * - H4
+     - The block's constraints source a file of the installation and count the port budgets from a register chosen per corner, so they do not stand alone in the chip's flow.
+     - serious
+     - Each mode's hand-off SDC is written as one corner reads it, with the reference pin resolved, its arrival and the other corners' mean arrivals in comments, and without any ``source``.
+     - ``scripts/check_handoff.py`` (no ``source``, the budget note, a resolved reference pin) and the read-back (every name in the SDC matches an object of the netlist)
+   * - H5
+     - The layout tool writes the top's LEF view over the bounding box with the supply pins at the edge, so the notch would look free and the supply pins would sit where the chip's M8 and M9 do not meet them.
+     - serious
+     - The outline and the supply mesh come from the database: the notch's layers are obstructed, and the M8 and M9 straps are the supply pins.
+     - read-back: each level's LEF has two supply pins on the supply layers, obstructions on every layer the level routes, and none above
+   * - H6
+     - The top's stamps named the tile's views once they existed, so the first ``make handoff`` after ``make signoff`` built the top again from synthesis.
+     - moderate
+     - The top follows the tile's views through ``views.txt``, which holds their checksums.
+     - ``make handoff`` after ``make signoff`` in the release run ran no layout stage (``runs/12-release.rst``)
+   * - H7
+     - A view rewritten after its checksum was taken, or a stray file, would go to the chip unlisted.
+     - moderate
+     - The MANIFEST is written last, from the folder, with the commit it was built from.
+     - ``scripts/check_handoff.py``: every file is listed once with its checksum, every listed file matches, every view is listed
+

@@ -10,34 +10,29 @@ and ring frames are specified in Galley-MSD interfaces, and the clocking,
 resets and floorplan in the Galley-MSD implementation plan. These notes give
 what the chip needs to place, supply, time and test the macro.
 
-Both levels are signed off (SIGNOFF PASS). Two of our own targets stay open:
-flat timing of the top with all sixteen tiles, and the cell counts against the
-estimates.
+Both levels are signed off (SIGNOFF PASS), and every one of our own checks
+passes, flat timing of the top with all sixteen tiles included. The release
+status is in the README and in the release record (``runs/12-release.rst``).
 
 Sources of figures
 ------------------
 
-Every figure below names one of these runs. Commit 7713eaf holds the flow that
-built the first layouts, and commit 6e94ae4 adds only the run records to it.
-The clean run of commit ``bf0b476`` (``runs/11-closure-clean.rst``) rebuilt
-both levels with larger hold margins. The port-register clocks and the hold
-figures of the sample inputs below come from it. The other tables still give
-the figures of 6e94ae4; the clean run's sign-off figures (tile +91.8 ps setup
-and +14.7 ps hold, top +97.3 ps and +19.1 ps, IR drop 0.138% and 0.926%,
-207.3 mW) are in its record and in the README.
+Every figure below comes from the release run (``runs/12-release.rst``): one
+``make signoff`` from a clean clone of commit ``84b8148`` into an empty build
+folder, with both levels' whole sign-off runs and ``make checks``, then ``make
+handoff`` on that build. Figures from earlier layouts are named where they
+appear.
 
 =================  ============================================================
 run                what it is
 =================  ============================================================
-top sign-off       sign-off of commit 6e94ae4, the second whole ``signoff run
-                   signoff/msd_top.toml`` on the routed top, SIGNOFF PASS
-                   (``runs/10-signoff-top.rst``)
-tile sign-off      sign-off of commit 6e94ae4, the whole ``signoff run
-                   signoff/msd_tile.toml``, SIGNOFF PASS (same record)
+top sign-off       the whole ``signoff run signoff/msd_top.toml`` of the release
+                   run, SIGNOFF PASS
+tile sign-off      the whole ``signoff run signoff/msd_tile.toml`` of the
+                   release run, SIGNOFF PASS
 top layout         the routed top that the top sign-off judged
                    (``build/msd_top/final.def``)
-own checks         ``make checks`` on the layout of the first top sign-off run
-                   (same record)
+own checks         ``make checks`` of the release run, CHECKS PASS
 =================  ============================================================
 
 The top is timed, and its power and drop are computed, with each tile as a
@@ -137,12 +132,12 @@ tile pins and the top's cells.
 level     rail   share  drop                      run
 ========  =====  =====  ========================  ============================
 tile      VDD    0.5%   0.131% (0.92 mV)          tile sign-off
-tile      VSS    0.5%   0.134% (0.94 mV)          tile sign-off
-top       VDD    2.5%   0.678% (4.74 mV),         top sign-off
+tile      VSS    0.5%   0.138% (0.96 mV)          tile sign-off
+top       VDD    2.5%   0.675% (4.72 mV),         top sign-off
                         estimate
-top       VSS    2.5%   0.930% (6.51 mV),         top sign-off
+top       VSS    2.5%   0.926% (6.48 mV),         top sign-off
                         estimate
-sum       worst  3%     1.064%, estimate          both sign-offs
+sum       worst  3%     1.063%, estimate          both sign-offs
 ========  =====  =====  ========================  ============================
 
 The top's worst drops lie at the reorder SRAMs in region S (banks 2 and 0).
@@ -152,11 +147,11 @@ the power of its own run.
 ========  ===============================  ===================================
 level     power                            run
 ========  ===============================  ===================================
-tile      4.791 mW                         tile sign-off, bench test
+tile      4.884 mW                         tile sign-off, bench test
                                            ``back_to_back``, func, TT
-top       205.6 mW, estimate (185.1 mW     top sign-off, bench test
+top       207.3 mW, estimate (186.6 mW     top sign-off, bench test
           of it the 16 tiles and 20        ``workload``, func, TT, 7,103 ns
-          SRAMs, 5.63 mW clock, 2.70 mW
+          SRAMs, 5.79 mW clock, 2.75 mW
           leakage)
 ========  ===============================  ===================================
 
@@ -170,9 +165,9 @@ Clocks and timing
 clock         pin    func            shift  registers       mean arrival, SS / TT / FF
                                                             (top sign-off)
 ============  =====  ==============  =====  ==============  ==========================
-``core_clk``  west   1,176 ps        10 ns  datapath,       508.2 / 384.8 / 314.6 ps,
+``core_clk``  west   1,176 ps        10 ns  datapath,       572.2 / 426.1 / 342.6 ps,
                      (850 MHz)              tiles, SRAMs    estimate
-``ring_clk``  south  10 ns,          10 ns  ring station    155.4 / 118.8 / 98.1 ps
+``ring_clk``  south  10 ns,          10 ns  ring station    146.2 / 111.2 / 91.3 ps
                      asynchronous           and its
                                             registers
 ============  =====  ==============  =====  ==============  ==========================
@@ -238,46 +233,50 @@ corners                SS (0.63 V, 100 C, max    one set of RC rules serves all
      - tile
      - run
    * - setup, func, SS
-     - +44.8 ps, estimate
-     - +92.2 ps
+     - +118.9 ps, estimate
+     - +91.8 ps
      - top / tile sign-off
    * - setup, func, TT
-     - +354.2 ps, estimate
-     - +200.4 ps
+     - +354.1 ps, estimate
+     - +198.2 ps
      - top / tile sign-off
    * - hold, func, FF
-     - +2.7 ps, estimate
-     - +10.0 ps
+     - +10.0 ps, estimate
+     - +14.7 ps
      - top / tile sign-off
    * - setup, shift, SS
-     - +932.7 ps, estimate
-     - +4,769.9 ps
+     - +943.7 ps, estimate
+     - +4,766.4 ps
      - top / tile sign-off
    * - hold, shift, FF
-     - +2.7 ps, estimate
-     - +10.0 ps
+     - +10.0 ps, estimate
+     - +14.7 ps
      - top / tile sign-off
    * - port skew, func, SS (at most 58.8 ps)
-     - 26.4 ps over 179 core port registers, 7.1 ps over 27 ring ones
-     - 13.7 ps over 108
+     - 21.5 ps over 179 core port registers, 7.1 ps over 27 ring ones
+     - 15.1 ps over 108
      - top / tile sign-off
    * - clock slew, TT (at most 60 ps)
-     - 27.0 ps
-     - 26.0 ps
+     - 25.0 ps
+     - 26.9 ps
      - top / tile sign-off
    * - worst slew and capacitance
-     - slew 168 ps at SS (at most 320 ps), capacitance 7.6 fF at FF (at
+     - slew 240.6 ps at SS (at most 320 ps), capacitance 6.6 fF at FF (at
        most 23.04 fF), fanout not limited
-     - \-
-     - top sign-off
+     - slew 225.6 ps at SS, capacitance 7.8 fF at FF
+     - top / tile sign-off
    * - flat top, all 16 tiles
-     - setup +45.0 ps at SS, hold -3.9 ps at FF on 20 endpoints, estimate
+     - setup +91.7 ps at SS, hold +10.0 ps at FF, estimate
      - \-
-     - own checks, open
+     - own checks
 
-With the top's hold margin of 20 ps, the sample inputs keep +19.1 ps at FF in
-sign-off and the flat view of the whole block keeps +13.7 ps
-(``runs/11-closure-clean.rst``).
+The hold repair keeps 15 ps in the tile. At the top it keeps 20 ps on the
+paths from the data inputs and into and out of the tiles, whose clocks the
+flat view moves, and 10 ps on the top's own paths, which flat timing times as
+sign-off does. On the final layout, timed at FF with the flow's extraction,
+the sample inputs keep +41.7 ps of hold and the paths into and out of the
+tiles +35.4 ps. The worst hold of the whole block, in sign-off and in flat
+timing alike, is +10.0 ps between two registers of a feeder.
 
 Insertion delay and skew at the port registers come from ``make
 check-clocks``, which writes them to ``build/checks/clocks/``.
@@ -286,16 +285,16 @@ check-clocks``, which writes them to ``build/checks/clocks/``.
 level         port group                       corner  insertion delay      skew   offset from
                                                        min/max (ps)         (ps)   mean (ps)
 ============  ===============================  ======  ===================  =====  ==============
-``msd_top``   ``smp_valid``, ``smp_data``      SS      570.4 / 576.7        6.3    +0.2 to +6.5
-``msd_top``   ``smp_valid``, ``smp_data``      FF      339.9 / 345.3        5.4    -1.7 to +3.7
-``msd_top``   ``smp_ready``                    SS      576.5 / 582.4        5.9    +6.3 to +12.2
-``msd_top``   ``smp_ready``                    FF      343.2 / 347.3        4.1    +1.6 to +5.7
-``msd_top``   ``dec_valid``, ``dec_data``      SS      573.7 / 586.2        12.5   +3.5 to +16.0
-``msd_top``   ``dec_valid``, ``dec_data``      FF      338.3 / 345.6        7.3    -3.3 to +3.9
-``msd_top``   ``ring_in_*``, ``ring_id``       SS      141.6 / 153.0        11.4   -3.9 to +7.5
-``msd_top``   ``ring_in_*``, ``ring_id``       FF      88.8 / 94.9          6.1    -2.1 to +4.0
-``msd_top``   ``ring_out_*``                   SS      141.5 / 152.2        10.7   -4.0 to +6.7
-``msd_top``   ``ring_out_*``                   FF      88.7 / 94.4          5.7    -2.2 to +3.5
+``msd_top``   ``smp_valid``, ``smp_data``      SS      572.0 / 578.9        6.9    -0.1 to +6.8
+``msd_top``   ``smp_valid``, ``smp_data``      FF      340.6 / 346.4        5.9    -2.0 to +3.9
+``msd_top``   ``smp_ready``                    SS      580.3 / 584.9        4.6    +8.2 to +12.8
+``msd_top``   ``smp_ready``                    FF      345.1 / 348.2        3.1    +2.5 to +5.6
+``msd_top``   ``dec_valid``, ``dec_data``      SS      576.4 / 588.0        11.6   +4.3 to +15.9
+``msd_top``   ``dec_valid``, ``dec_data``      FF      339.6 / 346.2        6.6    -3.0 to +3.6
+``msd_top``   ``ring_in_*``, ``ring_id``       SS      142.4 / 153.3        10.9   -3.8 to +7.1
+``msd_top``   ``ring_in_*``, ``ring_id``       FF      89.3 / 95.0          5.8    -2.0 to +3.7
+``msd_top``   ``ring_out_*``                   SS      142.7 / 153.1        10.5   -3.5 to +6.9
+``msd_top``   ``ring_out_*``                   FF      89.7 / 95.1          5.4    -1.6 to +3.8
 ``msd_tile``  inputs                           SS      135.2 / 137.9        2.7    -3.6 to -1.0
 ``msd_tile``  inputs                           FF      78.2 / 80.2          2.0    -3.8 to -1.8
 ``msd_tile``  outputs                          SS      134.4 / 154.0        19.6   -4.4 to +15.1
@@ -303,10 +302,12 @@ level         port group                       corner  insertion delay      skew
 ============  ===============================  ======  ===================  =====  ==============
 
 The flat view with all sixteen tiles moves every core-clock group of the top
-by +5.0 ps at FF and +14.3 ps at SS, since the tiles' registers join the mean
+by +5.4 ps at FF and +15.2 ps at SS, since the tiles' registers join the mean
 that the budgets count from; each tile's port registers move by at most
-3.8 ps. These figures come from ``make check-clocks`` on the clean run of
-commit ``bf0b476`` (``runs/11-closure-clean.rst``), functional mode.
+3.8 ps (``u_tile_10`` at FF). These figures come from ``make check-clocks`` of
+the release run, functional mode. The moves stay within the 20 ps of hold
+margin that the top keeps at its port registers and the 15 ps that the tile
+keeps.
 
 Resets
 ------
@@ -453,7 +454,7 @@ The views do not model these:
 - The SRAMs' power is only what their views and the specification's 3 mW per
   macro state, and the top's power and drop are estimates for that reason.
 - One set of RC rules serves all three corners, so the three SPEF files carry
-  the same wire capacitance (145.3 pF at the top, top sign-off).
+  the same wire capacitance (138.0 pF at the top, top sign-off).
 - The kit's SRAM macros have no drawn layout, and their LEF views stand in
   the GDS.
 - The drop is computed with ideal supplies at the M9 points, without the

@@ -462,8 +462,9 @@ The check holds each budgeted group to two bars:
   aims tighter, at 30 ps at each level, but no budget rests on that aim, so
   the check does not hold it.
 - Shift. From the level view to the flat one, each end of a group's offset
-  moves by no more than the hold margin that the level's repair keeps
-  (``hold_margin`` in its settings). A capture register that moves later
+  moves by no more than the hold margin that the level's repair keeps at its
+  port registers (``crossing_hold_margin`` in its settings where it sets one,
+  as the top does, and ``hold_margin`` otherwise). A capture register that moves later
   against its budget's reference, or a launch register that moves earlier,
   loses that much hold, so flat hold stays met wherever the repair
   reached its margin. A tile's move is taken against the top's own mean, from
@@ -646,9 +647,9 @@ together they are larger than the top's whole logic.
 Bounds
 ~~~~~~
 
-The layouts will be rebuilt with larger hold margins, and with a routed ECO
-that leaves out most of its slew buffers at the top, so the added classes are
-planned as ranges:
+The layouts were rebuilt after ``6e94ae4`` with larger hold margins and with
+a routed ECO that leaves out most of its slew buffers at the top, so the
+added classes are planned as ranges:
 
 - Logic units: the planned count within +-20%. The layout's repairs move a few
   percent of the gates between neighbouring units, while a missing or doubled
@@ -657,7 +658,11 @@ planned as ranges:
   count is fixed.
 - Hold buffers: from half of the count at ``6e94ae4``, as the margin only
   grows, to one buffer per register of the level (1,850 in the tile, 8,000 at
-  the top).
+  the top). A margin of 20 ps on every path of the top took 9,953 (clean run
+  of ``bf0b476``), nearly all on short paths between the top's own registers,
+  which no other view moves. The top now keeps 20 ps only on the paths from
+  its data inputs and into and out of the tiles, where flat timing moves the
+  clocks, and 10 ps elsewhere; the release run's top has 4,494.
 - Tile repair buffers: 700 to 1,200 around the 959 at ``6e94ae4``.
 - Top repeaters: 12,000 to 18,500. Placement alone put in 14,303 repeaters,
   before the clock tree and every hold and routed repair, so the long buses

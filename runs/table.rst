@@ -20,6 +20,7 @@ run  record                          stage       WNS    TNS  hold   overflow  DR
 6    ``03-signoff``                  sign-off    +91.4  0    +9.0   0         0      1991
 7    ``10-signoff-top``, tile        sign-off    +92.2  0    +10.0  0         0      1995
 8    ``11-closure-clean``, tile      sign-off    +91.8  0    +14.7  0         0      2041
+9    ``12-release``, tile            sign-off    +91.8  0    +14.7  0         0      2041
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
 
 Top level
@@ -40,4 +41,5 @@ run  record                          stage       WNS     TNS  hold   overflow  D
 10   ``10-signoff-top``, first       sign-off    +45.4   0    +2.9   0         2      6949
 11   ``10-signoff-top``, second      sign-off    +44.8   0    +2.7   0         0      6949
 12   ``11-closure-clean``, top       sign-off    +97.3   0    +19.1  0         0      7193
+13   ``12-release``, top             sign-off    +118.9  0    +10.0  0         0      6852
 ===  ==============================  ==========  ======  ===  =====  ========  =====  ==========

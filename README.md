@@ -14,26 +14,28 @@ tap update and a register ring station. The design is built in ASAP7 for
 
 ## Targets and results
 
-Figures come from one `make signoff` from a clean clone of commit `bf0b476`
-into an empty build folder (`runs/11-closure-clean.rst`). The top's figures
-rest on the tile's views and on the SRAMs' typical-only views, so they are
-estimates.
+Figures come from one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a
+clean clone of commit `84b8148` into an empty build folder
+(`runs/12-release.rst`). On the same build, `make handoff` and `signoff run
+--release` at both levels followed at commit `f33b6f3`, which adds only the
+hand-off check's corner order and that run's record to `84b8148`. The top's figures rest on the tile's views and on the
+SRAMs' typical-only views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1,176 ps, setup slack at least 0 | tile +91.8 ps, top +97.3 ps (sign-off, extracted); flat +91.7 ps | `runs/11-closure-clean.rst`, `make check-flat` |
-| hold at FF | at least 0 | tile +14.7 ps, top +19.1 ps (sign-off); flat +13.7 ps | same |
+| core clock at SS, 0.63 V, 100 C | 1,176 ps, setup slack at least 0 | tile +91.8 ps, top +118.9 ps (sign-off, extracted); flat +91.7 ps | `runs/12-release.rst`, `make check-flat` |
+| hold at FF | at least 0 | tile +14.7 ps, top +10.0 ps (sign-off); flat +10.0 ps | same |
 | survivor-select loop | one cycle, no exception, no retiming | no exception names the loop; worst loop slack +105.3 ps at SS on the routed tile | `make check-targets` |
 | throughput | at least 0.88 new symbols per tile cycle | 0.889 (top `workload`, tile `back_to_back`) | sign-off bench |
 | tile starting utilization | 56% | 56.0% | `make check-targets` |
 | plain channels | 12 um at most | 10.03 um widest | `make check-targets` |
-| routing layers | tile M1 to M5; top M1 to M7, M8 and M9 power | as specified; sign-off routing passes at both levels | `runs/11-closure-clean.rst` |
-| static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.138%, top 0.926%, sum 1.064% | same, `make check-targets` |
-| SLVT share | 35% of cells at most | tile 4.7%, top 7.0%, all 5.1% | `make check-targets` |
-| port registers | within 5% of the period of the budgets' mean, flat move within the hold margin | 144 items pass; the flat view moves the top's core groups by +5.0 ps at FF | `make check-clocks` |
-| cells | estimates: tile about 24,000, top about 14,000, about 400,000 in all | tile 14,363 (planned 12,400 to 15,700), top 45,106 (planned 32,400 to 47,800), 274,914 in all (planned 230,800 to 299,000); the top's 9,953 hold buffers are over their planned 8,000 (open) | `make check-targets` |
+| routing layers | tile M1 to M5; top M1 to M7, M8 and M9 power | as specified; sign-off routing passes at both levels | `runs/12-release.rst` |
+| static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.138%, top 0.926%, sum 1.063% | same, `make check-targets` |
+| SLVT share | 35% of cells at most | tile 4.7%, top 8.0%, all 5.2% | `make check-targets` |
+| port registers | within 5% of the period of the budgets' mean, flat move within the margin kept there | 144 items pass; the flat view moves the top's core groups by +5.4 ps at FF and +15.2 ps at SS, against 20 ps | `make check-clocks` |
+| cells | estimates: tile about 24,000, top about 14,000, about 400,000 in all | tile 14,363 (planned 12,400 to 15,700), top 39,648 (planned 32,400 to 47,800), 269,456 in all (planned 230,800 to 299,000); every unit and class within its plan | `make check-targets` |
 | SRAMs | 20 | 16 `fakeram_256x128`, 4 `fakeram_256x64` | routed top |
-| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS, top SIGNOFF PASS | `runs/11-closure-clean.rst` |
+| sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS, and SIGNOFF PASS under `--release` with nothing open | `runs/12-release.rst` |
 
 The cell counts do not meet the specification's estimates, and the design is
 not padded to reach them. The tile holds every unit at the widths of the plan
@@ -46,10 +48,12 @@ unit, and `make check-targets` holds each unit to it.
 
 ## Status
 
-Both levels pass their whole sign-off runs in one clean `make signoff`, and
-the reset, scan shift, flat timing and port-register clock checks pass. The
-design is not yet released: release 1.0 is not signed off, and two items
-stay open in `signoff/pending`.
+Release 1.0 is signed off. From a clean clone and an empty build folder,
+`make signoff` passed both levels' whole sign-off runs and every own check
+(reset, scan shift, targets, flat timing, port-register clocks), `make
+handoff` built and read back every view, and `signoff run --release` gave
+SIGNOFF PASS at `msd_tile` and `msd_top` with `signoff/pending` empty
+(`runs/12-release.rst`). The release runs judged commit `f33b6f3`.
 
 Closed:
 
@@ -57,30 +61,39 @@ Closed:
   frozen, and the outline is fixed (`doc/plan.rst`, RTL freeze and outline).
   The locked limits hold the outline as a goal, which both levels meet.
 - Both benches, coverage and mutants pass at both levels.
-- Flat hold at FF: +13.7 ps, from -3.9 ps. The flow now reads each corner's
-  port budgets as sign-off does, and the hold margins are 20 ps at the top and
-  15 ps in the tile (`runs/11-closure-clean.rst`).
-- The routed ECO keeps setup: +96.9 ps after it against +97.2 ps before.
+- Flat hold at FF: +10.0 ps, from -3.9 ps before the closure work. The flow
+  reads each corner's port budgets as sign-off does. The hold margin is 15 ps
+  in the tile; at the top it is 20 ps on the paths from the data inputs and
+  into and out of the tiles, which flat timing moves, and 10 ps on the top's
+  own paths, which it does not.
+- Hold buffers at the top: 4,494, within the planned 1,700 to 8,000. A 20 ps
+  margin on every path had taken 9,953.
+- The routed ECO keeps setup: a load pin over its slew limit gets one buffer
+  (one in this run), and the design repair runs only if a limit is still
+  broken. Setup at SS is +117.9 ps before the ECO and +117.9 ps after it.
 - The landing check starts from a new, empty build folder.
-- `make handoff` built every view from the clean run's layouts at commit
-  `923a2d1` and read each one back (HANDOFF PASS: 20 views, 150 files in
-  the manifest).
+- `make handoff` built every view from the signed-off layouts and read each
+  one back (HANDOFF PASS: 20 views, 150 files in the manifest); a second call
+  ran no layout stage.
 
-Open (listed in `signoff/pending`):
+Open:
 
-- The top's hold buffers (9,953) are over the plan's bound of 8,000, which was
-  set from layouts with a 10 ps hold margin. Every other unit and total is
-  within its plan.
-- `signoff run --release` has not run, so 1.0 is not released.
+- Nothing is listed in `signoff/pending`: no item of the sign-off or of our
+  own checks is open.
 - Weak points: the top's figures rest on the tile's views and on the SRAMs'
-  typical-only views, and the sign-off drc samples windows of the top.
+  typical-only views, and the sign-off drc samples windows of the top. The
+  first `make handoff` call after `make signoff` ran the top's final stage
+  once more (same content, so nothing after it ran again); that call had been
+  stopped and restarted, and the cause is not settled. No own check reads the
+  Liberty views' arcs for a driving cell's delay (`doc/design_review.rst`,
+  hand-off review H2).
 
 ## Layout
 
 | level | outline | cells | macros |
 |---|---|---|---|
 | `msd_tile` | 39.744 x 84.0 um, pins on the west edge (M4), M5 supply straps | 14,363 placed | none |
-| `msd_top` | L of 446.8 x 376.1 um less a 223.4 x 188.1 um northeast notch, 126,039 um2 | 45,106 placed | 16 tiles, 16 `fakeram_256x128`, 4 `fakeram_256x64` |
+| `msd_top` | L of 446.8 x 376.1 um less a 223.4 x 188.1 um northeast notch, 126,039 um2 | 39,648 placed | 16 tiles, 16 `fakeram_256x128`, 4 `fakeram_256x64` |
 
 The routed layouts are in `runs/msd_tile_routed.png` and
 `runs/msd_top_routed.png`, the placed ones in `runs/msd_tile_placed.png` and
@@ -101,6 +114,7 @@ OpenROAD, KLayout, Verilator and Python 3 with NumPy.
 | `make checks` | the project's own checks (reset, scan shift, targets, flat timing, port-register clocks) |
 | `make signoff THREADS=8 SIGNOFF_FLAGS=--record` | both levels from a clean checkout to GDS, each level's whole sign-off run, then `make checks` |
 | `make handoff` | the hand-off views, reports and manifest in `build/handoff/`, checked as they are written |
+| `signoff run signoff/NAME.toml --release` | the release run of one level: every check, and nothing may be open |
 | `signoff run signoff/NAME.toml` | the sign-off of one level |
 
 `build/` is a link to a folder under `/var/cache`, made by hand. Every stage
