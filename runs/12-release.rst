@@ -78,20 +78,20 @@ and routes only that buffer with every other cell locked, and runs the design
 repair only if a limit is still broken. In this run it placed one buffer
 (``load_slew23638``), and no design repair ran.
 
-================================  ================  ============
+================================  =================  ============
 top, flow and sign-off figures    clean run bf0b476  this run
-================================  ================  ============
-hold buffers                      9,953             4,494
-setup SS, before the ECO          +97.2 ps          +117.9 ps
-setup SS, after the ECO           +96.9 ps          +117.9 ps
-hold FF, after the ECO (flow)     +20.0 ps          +10.1 ps
-sign-off setup SS                 +97.3 ps          +118.9 ps
-sign-off hold FF                  +19.1 ps          +10.0 ps
-flat setup SS                     +91.7 ps          +91.7 ps
-flat hold FF                      +13.7 ps          +10.0 ps
-placed cells                      45,106            39,648
-cell area                         7,193 um2         6,852 um2
-================================  ================  ============
+================================  =================  ============
+hold buffers                      9,953              4,494
+setup SS, before the ECO          +97.2 ps           +117.9 ps
+setup SS, after the ECO           +96.9 ps           +117.9 ps
+hold FF, after the ECO (flow)     +20.0 ps           +10.1 ps
+sign-off setup SS                 +97.3 ps           +118.9 ps
+sign-off hold FF                  +19.1 ps           +10.0 ps
+flat setup SS                     +91.7 ps           +91.7 ps
+flat hold FF                      +13.7 ps           +10.0 ps
+placed cells                      45,106             39,648
+cell area                         7,193 um2          6,852 um2
+================================  =================  ============
 
 The worst hold of the block at FF, +10.0 ps, lies between two registers of a
 feeder in sign-off and in flat timing alike. On the final layout, timed at FF
