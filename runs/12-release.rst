@@ -144,6 +144,13 @@ top's final stage again (18 s); its outputs were the same by content, so the
 GDS and both sign-off runs stood. Whether the stopped call had started that
 stage, and why, was not settled.
 
+Landing check
+-------------
+
+A clean-clone trial of commit ``582691b`` (``.ci/run`` with an empty HOME)
+passed in 21.4 minutes, in its own new build folder, which it removed at the
+end.
+
 Not run or not checked
 ----------------------
 
