@@ -217,3 +217,45 @@ test-sram-models:
 	    > $(CHECKS)/sram_models.log 2>&1; tail -3 $(CHECKS)/sram_models.log
 	test "$$(tail -1 $(CHECKS)/sram_models.log)" = "BENCH PASS"
 	! grep -q "BENCH FAIL" $(CHECKS)/sram_models.log
+
+# PATH CLASSES
+# Worst setup slack at SS and worst hold slack at FF of each class of paths
+# (the loop, tile ports, tap broadcast, write bus, SRAM pins, reorder buffer,
+# crossings, resets), in the tile, in the top with the tile's views and in the
+# flat top, from sign-off's netlists and parasitics and the functional
+# constraints. CLASS_LAYOUTS names the build folder whose layouts are timed, so
+# that one grade's constraints can time another grade's layouts.
+.PHONY: path-classes
+CLASS_LAYOUTS ?= $(BUILD)
+CLASS_DIR ?= $(CHECKS)/classes
+class_libs_slow = $(SLOW_LIBS) $(SRAM_LIBS)
+class_libs_fast = $(FAST_LIBS) $(SRAM_LIBS)
+class_tile_lib_slow = $(CLASS_LAYOUTS)/msd_tile/abstract/msd_tile_slow.lib
+class_tile_lib_fast = $(CLASS_LAYOUTS)/msd_tile/abstract/msd_tile_fast.lib
+class_netlists_tile = $(CLASS_LAYOUTS)/signoff/msd_tile/layout/final.v
+class_netlists_top = $(CLASS_LAYOUTS)/signoff/msd_top/layout/final.v
+class_netlists_flat = $(class_netlists_tile) $(class_netlists_top)
+
+# $(1) is the view, $(2) the corner.
+define class_session
+	env VIEW=$(1) DESIGN_TOP=$(if $(filter tile,$(1)),$(msd_tile_TOP),$(msd_top_TOP)) TILE_MODULE=$(msd_tile_TOP) \
+	    LIBS="$(class_libs_$(2)) $(if $(filter top,$(1)),$(class_tile_lib_$(2)))" NETLISTS="$(class_netlists_$(1))" \
+	    SPEF=$(CLASS_LAYOUTS)/signoff/$(if $(filter tile,$(1)),msd_tile,msd_top)/parasitics/$(FLAT_SPEF_$(2)).spef \
+	    TILE_SPEF=$(CLASS_LAYOUTS)/signoff/msd_tile/parasitics/$(FLAT_SPEF_$(2)).spef \
+	    SDC_FILE=$(if $(filter tile,$(1)),$(msd_tile_SDC_FUNC),$(msd_top_SDC_FUNC)) OUTPUT=$(CLASS_DIR)/$(1)_$(2).tsv \
+	    $(laypnr_check) scripts/path_classes.tcl > $(CLASS_DIR)/$(1)_$(2).log 2>&1 || { tail -5 $(CLASS_DIR)/$(1)_$(2).log; exit 1; }
+
+endef
+
+path-classes:
+	mkdir -p $(CLASS_DIR)
+	$(foreach view,tile top flat,$(foreach corner,slow fast,$(call class_session,$(view),$(corner))))
+	for view in tile top flat; do \
+	    echo "$$view: worst setup at SS and hold at FF in ps, and the setup path"; \
+	    awk -F '\t' 'FNR == 1 { next } \
+	        FILENAME ~ /_slow/ && $$2 == "max" { setup[$$1] = $$3; path[$$1] = $$4 " -> " $$5; order[++count] = $$1 } \
+	        FILENAME ~ /_fast/ && $$2 == "min" { hold[$$1] = $$3 } \
+	        END { for (i = 1; i <= count; i++) { name = order[i]; \
+	            printf "  %-24s %8s %8s  %s\n", name, setup[name], (name in hold) ? hold[name] : "-", path[name] } }' \
+	        $(CLASS_DIR)/$${view}_slow.tsv $(CLASS_DIR)/$${view}_fast.tsv; \
+	done

@@ -45,7 +45,7 @@ handoff: $(HANDOFF_VIEWS:%=$(HANDOFF)/%) $(HANDOFF)/reports/README.txt $(HANDOFF
 # $(5) the session's name; further settings go before it in $(6).
 define handoff_session
 	mkdir -p $(HANDOFF_WORK)/logs $(@D)
-	env $(6) DESIGN_TOP=$(msd_top_TOP) FLOW_DIR=$(msd_top_FLOW) RESULT_DIR=$(BUILD)/msd_top THREADS=$(THREADS) \
+	env $(6) DESIGN_TOP=$(msd_top_TOP) FLOW_DIR=$(msd_top_FLOW) $(call grade_env,msd_top) RESULT_DIR=$(BUILD)/msd_top THREADS=$(THREADS) \
 	    CORNER=$(2) CORNER_LIBS="$(handoff_libs_$(2))" SDC_FILE=$(3) \
 	    SPEF_FILE=$(BUILD)/signoff/msd_top/parasitics/$(handoff_spef_$(2)).spef VIEW=$(1) OUTPUT=$(4) \
 	    STAGE=abstract STAGE_SCRIPT=flow/handoff.tcl TMPDIR=/tmp \
@@ -66,7 +66,7 @@ $(HANDOFF_WORK)/signoff_msd_top.json: $(HANDOFF_WORK)/signoff_msd_tile.json $(BU
 $(HANDOFF_WORK)/signoff_%.json:
 	mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_signoff.py --report $(BUILD)/signoff/$*/report.json --build $(BUILD) --copy $@ \
-	    || { signoff run $($*_SIGNOFF) -j 8 \
+	    || { signoff run $($*_SIGNOFF) -j 8 $(call signoff_out,$*) \
 	        && $(PYTHON) scripts/handoff_signoff.py --report $(BUILD)/signoff/$*/report.json --build $(BUILD) --copy $@; }
 
 # TOP LEF VIEW

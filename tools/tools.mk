@@ -16,7 +16,10 @@ $(BUILD)/msd_top/%: private LAYPNR_ALLOW = GRT-0041
 # own script of the same name replaces.
 stage_script = $(firstword $(wildcard $($*_FLOW)/$(1).tcl) flow/$(1).tcl)
 
-level_env = DESIGN_TOP=$($*_TOP) FLOW_DIR=$($*_FLOW) \
+# A grade's settings file follows the level's own settings.
+grade_env = $(if $($(1)_GRADE_SETTINGS),GRADE_SETTINGS=$($(1)_GRADE_SETTINGS))
+
+level_env = DESIGN_TOP=$($*_TOP) FLOW_DIR=$($*_FLOW) $(call grade_env,$*) \
     RESULT_DIR=$(BUILD)/$* REPORT_DIR=$(BUILD)/$*/reports THREADS=$(THREADS) \
     TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" RC_SCRIPT=$(RC_SCRIPT) TRACKS_SCRIPT=$(TRACKS_SCRIPT)
 
@@ -87,7 +90,7 @@ endef
 # and from the same constraints. $(1) is the level, $(2) the corner and $(3)
 # its libraries.
 define corner_view
-	env DESIGN_TOP=$($(1)_TOP) FLOW_DIR=$($(1)_FLOW) RESULT_DIR=$(BUILD)/$(1) REPORT_DIR=$(BUILD)/$(1)/reports THREADS=$(THREADS) \
+	env DESIGN_TOP=$($(1)_TOP) FLOW_DIR=$($(1)_FLOW) $(call grade_env,$(1)) RESULT_DIR=$(BUILD)/$(1) REPORT_DIR=$(BUILD)/$(1)/reports THREADS=$(THREADS) \
 	    CORNER=$(2) CORNER_LIBS="$(3)" DONT_USE="$(LAYOUT_DONT_USE)" SDC_FILE=$(BUILD)/$(1)/abstract/$(1)_func.sdc \
 	    STAGE=abstract STAGE_SCRIPT=$($(1)_FLOW)/abstract.tcl TMPDIR=/tmp \
 	    $(LAYPNR) -threads $(THREADS) -no_splash -no_init --no-guess $(if $(LAYPNR_ALLOW),--allow $(LAYPNR_ALLOW)) \
