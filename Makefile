@@ -2,6 +2,18 @@ BUILD := build
 THREADS := 4
 PYTHON ?= python3
 
+# SPEED GRADES
+# Release 1.0 is the 850 MHz grade, which builds in build/. Another grade
+# (make GRADE=950) reads flow/grade_GRADE.mk, which gives it a build folder,
+# constraints, settings and sign-off configurations of its own.
+GRADE := 850
+ifneq ($(GRADE),850)
+include flow/grade_$(GRADE).mk
+endif
+
+# A grade's sign-off runs write into its own build folder.
+signoff_out = $(if $(filter-out 850,$(GRADE)),--out $(BUILD)/signoff/$(1))
+
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -80,7 +92,7 @@ equivalence-%: $(BUILD)/%/equivalence/pass ;
 # its command as make expands it. The stamp is rewritten only when one of these
 # changes, so a stage runs again for new content and never for a new date.
 stamp = $(shell mkdir -p $(@D))$(file >$@.command,$(1))scripts/stamp.sh $@ $(filter-out FORCE,$^) $@.command
-layout_inputs = $$($$*_FLOW)/settings.tcl $$($$*_SDC_FUNC) flow/checks.tcl tools/layout_stage.tcl tools/layout_hooks.tcl
+layout_inputs = $$($$*_FLOW)/settings.tcl $$($$*_GRADE_SETTINGS) $$($$*_SDC_FUNC) flow/checks.tcl tools/layout_stage.tcl tools/layout_hooks.tcl
 timing_inputs = $(layout_inputs) $$($$*_SDC_SHIFT) flow/scenes.tcl
 
 FORCE:
@@ -167,7 +179,8 @@ $(BUILD)/%/stamps/gds: $(BUILD)/%/final.def scripts/merge_gds.py FORCE
 $(BUILD)/%/abstract/views.txt: $(BUILD)/%/stamps/abstract
 	$(abstract_views)
 
-$(BUILD)/%/stamps/abstract: $(BUILD)/%/final.odb $(BUILD)/%/final.spef $$($$*_FLOW)/abstract.tcl scripts/pin_view.py $$($$*_FLOW)/settings.tcl $$($$*_SDC_FUNC) FORCE
+$(BUILD)/%/stamps/abstract: $(BUILD)/%/final.odb $(BUILD)/%/final.spef $$($$*_FLOW)/abstract.tcl scripts/pin_view.py $$($$*_FLOW)/settings.tcl \
+    $$($$*_GRADE_SETTINGS) $$($$*_SDC_FUNC) FORCE
 	$(call stamp,$(abstract_views))
 
 $(BUILD)/%/equivalence/pass: $(BUILD)/%/stamps/equivalence
@@ -177,7 +190,7 @@ $(BUILD)/%/stamps/equivalence: $(BUILD)/%/place.odb $$($$*_RTL) $(EQUIVALENCE_JO
 	$(call stamp,$(prove_equal))
 
 early-%: $(BUILD)/%/place.odb
-	signoff run $($*_SIGNOFF) --early $(BUILD)/$*/place.def
+	signoff run $($*_SIGNOFF) --early $(BUILD)/$*/place.def $(call signoff_out,$*.early)
 
 # A level with a check of its own (scripts/check_floorplan_LEVEL.tcl) takes that one.
 floorplan_check = $(firstword $(wildcard scripts/check_floorplan_$(1).tcl) scripts/check_floorplan.tcl)
@@ -228,7 +241,7 @@ signoff: signoff-msd_top
 SIGNOFF_FLAGS ?=
 
 signoff-msd_tile: gds-msd_tile abstract-msd_tile
-	signoff run signoff/msd_tile.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run $(msd_tile_SIGNOFF) -j 8 $(call signoff_out,msd_tile) $(SIGNOFF_FLAGS)
 
 signoff-msd_top: signoff-msd_tile gds-msd_top
-	signoff run signoff/msd_top.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run $(msd_top_SIGNOFF) -j 8 $(call signoff_out,msd_top) $(SIGNOFF_FLAGS)

@@ -48,6 +48,9 @@ set rows [expr {int(floor($die_height / $row_height + 1e-6)) - 1}]
 set core_bottom $row_height
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {ceil($cell_area / $core_utilization / $core_height / $width_step) * $width_step}]
+if {[info exists fixed_core_width]} {
+    set core_width $fixed_core_width
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 
 initialize_floorplan -site $placement_site \

@@ -93,3 +93,9 @@ foreach flavor {L SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavor
     }
 }
+
+# SPEED GRADE
+# A faster grade keeps these values and changes some of them in its own file.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}

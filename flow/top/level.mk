@@ -2,12 +2,12 @@ LEVELS += msd_top
 
 msd_top_TOP := msd_top
 msd_top_FLOW := flow/top
-msd_top_DESIGN := design.json
-msd_top_SDC_FUNC := constraints/msd_top_func.sdc
-msd_top_SDC_SHIFT := constraints/msd_top_shift.sdc
+msd_top_DESIGN ?= design.json
+msd_top_SDC_FUNC ?= constraints/msd_top_func.sdc
+msd_top_SDC_SHIFT ?= constraints/msd_top_shift.sdc
 msd_top_KEEP :=
 msd_top_RESETS := core_rst_n ring_rst_n
-msd_top_SIGNOFF := signoff/msd_top.toml
+msd_top_SIGNOFF ?= signoff/msd_top.toml
 msd_top_CLOCKS := core_clk ring_clk
 
 # The tile is a block at this level, so its own files stay out of the top's
