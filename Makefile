@@ -197,7 +197,7 @@ floorplan_check = $(firstword $(wildcard scripts/check_floorplan_$(1).tcl) scrip
 
 check-floorplan-%: $(BUILD)/%/place.odb $$(call floorplan_check,$$*)
 	for stage in floorplan place; do \
-	    env FLOW_DIR=$($*_FLOW) STAGE=$$stage DEF_FILE=$(BUILD)/$*/$$stage.def TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
+	    env FLOW_DIR=$($*_FLOW) $(call grade_env,$*) STAGE=$$stage DEF_FILE=$(BUILD)/$*/$$stage.def TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
 	        openroad -no_splash -no_init -threads $(THREADS) -exit $(call floorplan_check,$*) > $(BUILD)/$*/logs/check_$$stage.log 2>&1; \
 	    status=$$?; \
 	    grep -E "^(PASS|FAIL)|check:|rror" $(BUILD)/$*/logs/check_$$stage.log; \
@@ -228,6 +228,14 @@ TOP_LAYER_msd_top := 7
 runs/%_routed.png: $(BUILD)/%/final.gds scripts/layout_picture.py
 	env GDS_FILE=$< COLOUR_FILE=$(KIT_COLOURS) PICTURE_FILE=$@ PICTURE_SIZE="$(PICTURE_SIZE_$*)" TOP_LAYER=$(TOP_LAYER_$*) \
 	    klayout -zz -r scripts/layout_picture.py > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
+
+# The top's floorplan drawn from its DEF, with the units and interfaces named.
+pictures: runs/msd_top_floorplan.png
+
+runs/msd_top_floorplan.png: $(BUILD)/msd_top/final.def scripts/floorplan_picture.py
+	env DEF_FILE=$< LEF_FILES="$(msd_top_MACRO_LEFS)" PICTURE_FILE=$@ PICTURE_SIZE="800 700" \
+	    klayout -zz -r scripts/floorplan_picture.py > $(BUILD)/msd_top/logs/floorplan_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/msd_top/logs/floorplan_picture.log; exit 1; }
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, each level's whole sign-off run,

@@ -1,12 +1,14 @@
 # CONTINUOUS INTEGRATION
 # The landing check: model tests, benches, coverage and mutants at both levels, the tile
 # through placement with its equivalence proof and floorplan check, and the
-# early sign-off of both levels on their placed layouts.
-.PHONY: ci test-model test-bench test-flow
+# early sign-off of both levels on their placed layouts. The 950 MHz grade adds
+# its configurations' lock and design checks, and its tile through placement
+# with the floorplan check and the early sign-off against its own constraints.
+.PHONY: ci test-model test-bench test-flow test-grade
 
 SIGNOFF_CORES := 8
 
-ci: test-model test-sram-models test-bench test-flow
+ci: test-model test-sram-models test-bench test-flow test-grade
 
 test-model:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
@@ -17,3 +19,10 @@ test-bench:
 	signoff run signoff/msd_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/msd_top_ci --only lock,design,bench,coverage,mutants
 
 test-flow: place-msd_tile equivalence-msd_tile check-floorplan-msd_tile early-msd_tile early-msd_top
+
+# The grade's bench runs are those of release 1.0 at another period, so CI
+# does not repeat them.
+test-grade:
+	signoff run signoff/950/msd_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/msd_tile-950_ci --only lock,design
+	signoff run signoff/950/msd_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/msd_top-950_ci --only lock,design
+	$(MAKE) GRADE=950 place-msd_tile check-floorplan-msd_tile early-msd_tile
