@@ -77,6 +77,7 @@ check-scan-%: $(CHECKS)/models/cells.v
 # the last layout and the synthesized netlist of each level.
 CHECK_TILE_SPEF ?= $(BUILD)/signoff/msd_tile/parasitics/SS.spef
 EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+PLANNED_SIZE ?= scripts/planned_size.json
 CHECK_IR_REPORTS ?= $(BUILD)/signoff/msd_tile/report.json $(BUILD)/signoff/msd_top/report.json
 
 layout_facts = env TECH_LEF=$(TECH_LEF) LEFS="$(2)" DEF_FILE=$(1) OUTPUT=$(3) \
@@ -102,7 +103,7 @@ check-targets:
 	$(PYTHON) scripts/check_targets.py --tile-floorplan $(CHECKS)/targets/msd_tile_floorplan.json \
 	    --tile $(CHECKS)/targets/msd_tile.json --top $(CHECKS)/targets/msd_top.json --loop $(CHECKS)/targets/loop.json \
 	    $(foreach level,$(CHECK_LEVELS),--sdc $($(level)_SDC_FUNC) --sdc $($(level)_SDC_SHIFT)) \
-	    $(addprefix --ir-report ,$(CHECK_IR_REPORTS)) --planned-size scripts/planned_size.json \
+	    $(addprefix --ir-report ,$(CHECK_IR_REPORTS)) --planned-size $(PLANNED_SIZE) \
 	    --tile-netlist $(BUILD)/msd_tile/synth.v --top-netlist $(BUILD)/msd_top/synth.v \
 	    $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) $(msd_top_TILE_LEF)) -o $(CHECKS)/targets/targets.json
 
