@@ -56,7 +56,13 @@ include tools/handoff.mk
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.SECONDARY:
+
+# No file is an intermediate one, so none is removed and each stage's result
+# is judged by its stamp's date alone. Make checks an intermediate file's own
+# prerequisites against the file that needs it, so a stamp reached only
+# through pattern rules passed its FORCE prerequisite up, and the first make
+# handoff after make signoff ran the top's final stage again.
+.NOTINTERMEDIATE:
 
 # STEPS
 .PHONY: synth floorplan place cts route eco fill final gds abstract equivalence early check-floorplan flow FORCE
@@ -209,30 +215,32 @@ clean-%:
 include ci.mk
 
 # PICTURES
-# Placed layouts drawn by OpenROAD from the DEF, for runs/.
+# Placed layouts drawn by OpenROAD from the DEF, for runs/, or for the
+# grade's own folder in runs/.
 .PHONY: pictures
-pictures: runs/msd_tile_placed.png runs/msd_top_placed.png
+PICTURE_DIR ?= runs
+pictures: $(PICTURE_DIR)/msd_tile_placed.png $(PICTURE_DIR)/msd_top_placed.png
 
-runs/%_placed.png: $(BUILD)/%/place.def scripts/def_picture.tcl
+$(PICTURE_DIR)/%_placed.png: $(BUILD)/%/place.def scripts/def_picture.tcl
 	env LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(msd_top_MACRO_LEFS)" DEF_FILE=$< PICTURE_FILE=$(abspath $@) WIDTH=$(if $(filter msd_tile,$*),300,600) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/def_picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
 
 # Routed layouts drawn from the GDS, with each level's signal metals.
-pictures: runs/msd_tile_routed.png runs/msd_top_routed.png
+pictures: $(PICTURE_DIR)/msd_tile_routed.png $(PICTURE_DIR)/msd_top_routed.png
 PICTURE_SIZE_msd_tile := 500 1000
 PICTURE_SIZE_msd_top := 1000 850
 TOP_LAYER_msd_tile := 5
 TOP_LAYER_msd_top := 7
 
-runs/%_routed.png: $(BUILD)/%/final.gds scripts/layout_picture.py
+$(PICTURE_DIR)/%_routed.png: $(BUILD)/%/final.gds scripts/layout_picture.py
 	env GDS_FILE=$< COLOUR_FILE=$(KIT_COLOURS) PICTURE_FILE=$@ PICTURE_SIZE="$(PICTURE_SIZE_$*)" TOP_LAYER=$(TOP_LAYER_$*) \
 	    klayout -zz -r scripts/layout_picture.py > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
 
 # The top's floorplan drawn from its DEF, with the units and interfaces named.
-pictures: runs/msd_top_floorplan.png
+pictures: $(PICTURE_DIR)/msd_top_floorplan.png
 
-runs/msd_top_floorplan.png: $(BUILD)/msd_top/final.def scripts/floorplan_picture.py
+$(PICTURE_DIR)/msd_top_floorplan.png: $(BUILD)/msd_top/final.def scripts/floorplan_picture.py
 	env DEF_FILE=$< LEF_FILES="$(msd_top_MACRO_LEFS)" PICTURE_FILE=$@ PICTURE_SIZE="800 700" \
 	    klayout -zz -r scripts/floorplan_picture.py > $(BUILD)/msd_top/logs/floorplan_picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/msd_top/logs/floorplan_picture.log; exit 1; }
