@@ -23,7 +23,7 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description="whether a level's sign-off run was made from the files the build holds")
     parser.add_argument("--report", required=True, help="sign-off's report.json")
-    parser.add_argument("--build", required=True, help="the build folder, which the configuration calls build/")
+    parser.add_argument("--build", required=True, help="the build folder; the configuration's paths under build/ lead there unless they name it")
     parser.add_argument("--copy", required=True, help="where the report goes while it stands, rewritten only on a change")
     args = parser.parse_args()
     if not os.path.isfile(args.report):
@@ -44,7 +44,9 @@ def main():
     # INPUTS BY CONTENT
     changed = []
     for name, digest in sorted(inputs.items()):
-        path = os.path.join(args.build, name[len("build/"):]) if name.startswith("build/") else name
+        path = name
+        if name.startswith("build/") and not name.startswith(args.build.rstrip("/") + "/"):
+            path = os.path.join(args.build, name[len("build/"):])
         if not os.path.isfile(path):
             changed.append(f"{name} (missing)")
         elif sha256(path) != digest:
