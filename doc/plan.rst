@@ -714,3 +714,89 @@ Every flop but the reset synchronizers' is a scan flop. A tile has one chain.
 Top chains 0 to 15 each run through a share of the top's core flops and then
 tile k's chain, and chain 16 holds the ring-domain flops alone, so no chain
 mixes clocks. In the RTL the scan outputs are tied low until stitching.
+
+950 MHz grade
+-------------
+
+The same block runs as a second speed grade at 950 MHz (1,052 ps at SS,
+0.63 V, 100 C). One block then carries 16 x 0.889 x 0.95 = 13.51 Gsymbol/s,
+so 18 blocks carry the 240 Gsymbol/s of 60 GBd dual-polarization traffic with
+1.4% to spare, against 20 blocks at 850 MHz. The RTL, ``NUM_TILES``, the 20
+SRAMs, the outline, pins, power grid, scan and every other target of this
+plan stand unchanged. Shift mode stays at 100 MHz and ``ring_clk`` at
+100 MHz. The grade builds with ``make GRADE=950`` into ``build/950`` from
+its own constraints (``constraints/950``), settings (``flow/grade_950.mk``,
+``flow/tile/grade_950.tcl``, ``flow/top/grade_950.tcl``) and sign-off
+configurations (``signoff/950``), which add a goal of ``period_ns`` at most
+1.052 to the locked limits.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets are set by the neighbours' paths, so they stay in
+absolute time: 470 ps on the sample stream, 590 ps on the decisions, 5 ns on
+the ring and 5 ns on every port in shift mode. The crossings and the reset
+pins keep a bound of one core period, now 1,052 ps.
+
+The tile keeps the time inside that it has at 850 MHz, and the top gives up
+the 124 ps of the shorter period:
+
+=================  =======================  ==================================
+tile port          budget outside           left inside the tile
+=================  =======================  ==================================
+inputs             626 ps after the edge    1,052 - 626 - 30 - 25 - 55 = 316 ps
+outputs            676 ps before the edge   1,052 - 676 - 30 = 346 ps
+=================  =======================  ==================================
+
+On release 1.0's layouts timed at 1,052 ps (``runs/13-grade-950-start.rst``)
+every class of top path into or out of a tile kept 139 ps or more at these
+budgets, the tap broadcast 205 ps, so the tile's side needed no more time.
+
+Loop budget
+~~~~~~~~~~~
+
+At SS the loop has 1,052 ps less 30 of uncertainty, about 50 of late derate,
+25 of setup, 20 of skew and up to 76 of SLVT clock-to-output, about 850 ps of
+logic and wire against 985 ps at 850 MHz. The tile is synthesized against the
+grade's period, and synthesis and the repairs take SLVT cells where the paths
+need them. The loop's registers stay SLVT.
+
+Clock tree
+~~~~~~~~~~
+
+At 850 MHz the top's tree puts up to 538 ps of insertion delay before the
+top's registers (release 1.0's layout timed at 1,052 ps), in 20 to 24 LVT
+buffer stages with a buffer every 50 um. Launch and capture branches of the
+long buses share only the first four stages, so the 5% derate on the rest
+costs about 40 ps of a path, and the write bus into the overlap SRAMs missed
+1,052 ps by 5 ps. The grade's tree is built for:
+
+======================  =====================================================
+item                    planned
+======================  =====================================================
+top buffers             SLVT ``BUFx4`` to ``BUFx16f``, one every 75 um, root
+                        ``BUFx16f`` at the ``core_clk`` pin
+top clock arrival       mean at most 420 ps at SS over the top's registers
+                        (sign-off's ``clock_latency_ns``), against 572 ps at
+                        850 MHz
+top register skew       at most 60 ps at SS (sign-off's ``clock_skew_ns``),
+                        against 64 ps at 850 MHz
+tile tree               as at 850 MHz: the tile's own tree, clusters of 16
+                        registers, about 145 ps at SS
+tree skew bound         25 ps at each level's leaves, as at 850 MHz
+clock-pin slew          60 ps at SS, as at 850 MHz
+======================  =====================================================
+
+SLVT buffers every 100 um left four tree pins over the slew limit, and LVT
+buffers every 100 um eleven. The grade's top configuration holds the mean
+arrival and the skew to these figures as goals. The tiles' clock pins sit as early before the
+top's registers as the tiles' own trees are long, so the tiles' registers and
+the top's are balanced as at 850 MHz.
+
+Threshold mix
+~~~~~~~~~~~~~
+
+SLVT stays at most 35% of the cells at each level and over the block. The
+loop's registers and the top's clock tree are SLVT by setting, and synthesis
+and the repairs choose SLVT elsewhere by slack. ``make GRADE=950
+check-targets`` holds the shares to the cap.

@@ -13,3 +13,9 @@ msd_top_SDC_FUNC := constraints/950/msd_top_func.sdc
 msd_top_SDC_SHIFT := constraints/950/msd_top_shift.sdc
 msd_top_SIGNOFF := signoff/950/msd_top.toml
 msd_top_GRADE_SETTINGS := flow/top/grade_950.tcl
+
+# Synthesis against 1,052 ps builds the history's selects of more, smaller
+# gates, so the grade plans that unit from its own synthesis.
+PLANNED_SIZE := scripts/planned_size_950.json
+
+PICTURE_DIR := runs/950

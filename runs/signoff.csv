@@ -12,6 +12,19 @@ msd_tile,setup_slack_ns,0.091753
 msd_tile,synth_cells,11864
 msd_tile,timed_endpoints,7470
 msd_tile,wire_length_um,61262.9
+msd_tile-950,bench_symbols_per_tile_cycle,0.889
+msd_tile-950,cell_area_um2,2051.38
+msd_tile-950,core_area_um2,3290.41
+msd_tile-950,die_area_um2,3338.5
+msd_tile-950,excepted_endpoints,0
+msd_tile-950,exceptions,2
+msd_tile-950,hold_slack_ns,0.014728
+msd_tile-950,period_ns,1.052
+msd_tile-950,power_mw,5.50729
+msd_tile-950,setup_slack_ns,0.04806
+msd_tile-950,synth_cells,12130
+msd_tile-950,timed_endpoints,7470
+msd_tile-950,wire_length_um,62392.5
 msd_top,bench_symbols_per_tile_cycle,0.889
 msd_top,cell_area_um2,6851.94
 msd_top,core_area_um2,167924
@@ -26,3 +39,17 @@ msd_top,setup_slack_ns,0.118856
 msd_top,synth_cells,18496
 msd_top,timed_endpoints,38604
 msd_top,wire_length_um,877142
+msd_top-950,bench_symbols_per_tile_cycle,0.889
+msd_top-950,cell_area_um2,7104.59
+msd_top-950,core_area_um2,167924
+msd_top-950,die_area_um2,168052
+msd_top-950,excepted_endpoints,488
+msd_top-950,exceptions,18
+msd_top-950,hold_slack_ns,0.010016
+msd_top-950,max_delays_ns,1.052
+msd_top-950,period_ns,1.052
+msd_top-950,power_mw,224.952
+msd_top-950,setup_slack_ns,0.155815
+msd_top-950,synth_cells,18580
+msd_top-950,timed_endpoints,38604
+msd_top-950,wire_length_um,913819

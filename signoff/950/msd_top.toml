@@ -71,3 +71,12 @@ reason = "the station number is a strap that never changes while the ring runs"
 [[goal]]
 figure = "period_ns"
 max = 1.052
+
+# the grade's clock tree, from the plan: mean arrival and skew at SS over the top's registers
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.420
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.060
