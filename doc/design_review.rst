@@ -222,10 +222,57 @@ written. Each names the check that covers it, or says that none does.
      - The top's stamps named the tile's views once they existed, so the first ``make handoff`` after ``make signoff`` built the top again from synthesis.
      - moderate
      - The top follows the tile's views through ``views.txt``, which holds their checksums.
-     - ``make handoff`` after ``make signoff`` in the release run ran no layout stage (``runs/12-release.rst``)
+     - the second ``make handoff`` of release 1.0's run ran no layout stage; the first ran the top's final stage, for the cause in H8 (``runs/12-release.rst``, corrected)
    * - H7
      - A view rewritten after its checksum was taken, or a stray file, would go to the chip unlisted.
      - moderate
      - The MANIFEST is written last, from the folder, with the commit it was built from.
      - ``scripts/check_handoff.py``: every file is listed once with its checksum, every listed file matches, every view is listed
+   * - H8
+     - The top's final stamp was reached only through pattern rules, so make took it as an intermediate file and checked its own prerequisites, FORCE among them, against ``final.odb``. The first ``make handoff`` after ``make signoff`` ran the top's final stage again (make: "update target final.odb due to: unknown reasons"), with the same content.
+     - moderate
+     - ``.NOTINTERMEDIATE`` in the Makefile: no file is intermediate, and a stage's result is judged by its stamp's date alone.
+     - ``make GRADE=950 handoff`` from a copy of the build as sign-off left it ran no layout stage and passed (``runs/14-grade-950-closure.rst``); the release run of 1.1 repeats it for both grades
+   * - H9
+     - The check that a sign-off report stands for the build mapped the 950 MHz grade's ``build/950/...`` to ``build/950/950/...``, found the inputs missing and ran both sign-offs again inside ``make handoff``.
+     - moderate
+     - ``scripts/handoff_signoff.py`` takes a configuration's path as it stands where it already names the build folder.
+     - ``make GRADE=950 handoff`` (``runs/14-grade-950-closure.rst``)
+
+950 MHz grade
+-------------
+
+The grade changes no RTL and no part of the microarchitecture, so it had no
+architecture review. These findings come from timing release 1.0's layouts at
+1,052 ps (``runs/13-grade-950-start.rst``) and from the grade's closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Release 1.0's tile at 1,052 ps misses by 32 ps (filter), 19 ps (loop) and 16 ps (gradient products).
+     - serious
+     - The tile is synthesized and laid out against the grade's period, with release 1.0's outline and its time inside at every port.
+     - tile sign-off of the grade, +48.1 ps (``runs/14-grade-950-closure.rst``)
+   * - G2
+     - Kept at release 1.0's port budgets, the tile would have 124 ps less inside, while the top's paths into and out of the tiles keep 139 ps or more at 1,052 ps.
+     - moderate
+     - Tile budgets of 626 ps on inputs and 676 ps on outputs, so the top gives up the 124 ps (plan, 950 MHz grade).
+     - tile and top sign-off of the grade, ``make GRADE=950 check-flat``
+   * - G3
+     - The top's tree puts 572 ps of mean insertion delay before its registers at SS, and the write bus into the overlap SRAMs misses 1,052 ps by 5 ps, most of it derate and skew on tree branches it does not share.
+     - serious
+     - SLVT tree buffers every 75 um (402 ps mean at sign-off); the grade's configuration holds the mean arrival to 420 ps and the skew to 60 ps.
+     - top sign-off goals of the grade
+   * - G4
+     - The grade's synthesis builds the history's selects of more, smaller gates (1,022 cells against 778), which the planned size of release 1.0 fails.
+     - minor
+     - The grade plans the history from its own synthesis (``scripts/planned_size_950.json``); the loop and history together rose by 3%.
+     - ``make GRADE=950 check-targets``
 

@@ -764,11 +764,12 @@ need them. The loop's registers stay SLVT.
 Clock tree
 ~~~~~~~~~~
 
-At 850 MHz the top's tree puts up to 538 ps of insertion delay before the
-top's registers (release 1.0's layout timed at 1,052 ps), in 20 to 24 LVT
-buffer stages with a buffer every 50 um. Launch and capture branches of the
-long buses share only the first four stages, so the 5% derate on the rest
-costs about 40 ps of a path, and the write bus into the overlap SRAMs missed
+At 850 MHz the top's tree puts a mean of 572 ps of insertion delay before the
+top's registers at SS (sign-off's figure), and up to 650 ps at an SRAM's clock
+pin, through up to 24 LVT buffers with a buffer every 50 um. Launch and capture
+branches of the long buses share only the first four stages, so the 5% derate
+on the rest costs about 40 ps of a path, and on release 1.0's layout the write
+bus into the overlap SRAMs missed
 1,052 ps by 5 ps. The grade's tree is built for:
 
 ======================  =====================================================

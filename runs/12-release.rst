@@ -141,8 +141,13 @@ The first ``make handoff`` call was stopped a few seconds in, since the
 clone's ``runs/signoff.csv`` held the new record and would have marked the
 manifest as built from a modified tree. The call started after it ran the
 top's final stage again (18 s); its outputs were the same by content, so the
-GDS and both sign-off runs stood. Whether the stopped call had started that
-stage, and why, was not settled.
+GDS and both sign-off runs stood. That rerun was not caused by the stop:
+make took the top's final stamp for an intermediate file and checked its
+FORCE prerequisite against ``final.odb``. It was reproduced on the 950 MHz
+build with no call stopped and is fixed by ``.NOTINTERMEDIATE``
+(``runs/14-grade-950-closure.rst``, hand-off review H8). The statement above
+that ``make handoff`` after ``make signoff`` ran no layout stage holds only
+for the second call.
 
 Landing check
 -------------

@@ -58,8 +58,10 @@ Diagnosis
   is rebuilt for the grade's period before anything else is changed.
 - At the top only the write bus into the overlap SRAMs misses (5 ps), and the
   LMS update is within 8 ps. The tile's pins keep 139 ps or more on every
-  class at the grade's budgets. The top's tree puts up to 538 ps of insertion
-  delay before its registers in 20 to 24 buffer stages. On the worst path,
+  class at the grade's budgets. The top's tree puts a mean of 572 ps of
+  insertion delay before the top's registers at SS (sign-off's figure), and
+  up to 650 ps at an SRAM's clock pin, through up to 24 buffers. On the worst
+  path,
   ``bus_word[2][5]`` is clocked at 608 ps and SRAM 9 at 402 ps, and the two
   branches share only the first four buffers (110 ps). The 206 ps between
   them and the 5% derate on the 500 and 290 ps that they do not share
