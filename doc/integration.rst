@@ -394,6 +394,43 @@ A frame is seven consecutive valid bytes (station, command, address, data bits
 The frame, fragments and the registers are in Galley-MSD interfaces, Ring
 frames and Registers.
 
+950 MHz grade
+-------------
+
+The same block is also built as a 950 MHz grade (``make GRADE=950``, plan,
+950 MHz grade). At 13.51 Gsymbol/s a block, 18 copies carry the 60 GBd
+dual-polarization traffic with 1.4% to spare. The RTL, outline, pins, supply
+grid, scan chains, ring and every port budget of the top are those above.
+What differs for the chip:
+
+==========================  =======================  ==========================
+item                        850 MHz (release 1.0)    950 MHz
+==========================  =======================  ==========================
+``core_clk`` period, func   1,176 ps                 1,052 ps
+mean arrival, SS / TT / FF  572.2 / 426.1 / 342.6    402.2 / 312.6 / 264.4 ps,
+(top's registers)           ps, estimate             estimate
+reset pins and crossings,   1,176 ps                 1,052 ps
+maximum delay
+top's clock tree            LVT buffers, one every   SLVT buffers, one every
+                            50 um                    75 um
+tile port budgets           750 ps in, 800 ps out    626 ps in, 676 ps out
+tile power                  4.884 mW                 5.507 mW
+top power                   207.3 mW, estimate       225.0 mW, estimate (201.9
+                                                     mW of it the 16 tiles and
+                                                     20 SRAMs, 6.36 mW clock,
+                                                     2.74 mW leakage)
+static drop, tile / top     0.138% / 0.926%          0.145% / 0.978%, estimate
+hand-off views              ``build/handoff/``       ``build/950/handoff/``
+==========================  =======================  ==========================
+
+The grade's figures above come from the grade's sign-off runs on the working
+build (``runs/14-grade-950-closure.rst``). The top's power and drop take each
+SRAM at the specification's 3 mW, whatever the clock, and each tile at the
+power of its own run at 1,052 ps, so they are estimates. Eighteen copies come
+to about 4.05 W on the workload (estimate), against about 4.1 W for twenty at
+850 MHz. The hand-off views of the grade are written and checked as above,
+every Liberty view for 1,052 ps.
+
 Hand-off views
 --------------
 

@@ -8,11 +8,13 @@ two-tap filter, keeps the best four of sixteen candidate paths every symbol in
 a one-cycle survivor-select loop, and returns 16 two-bit decisions per cycle
 and an LMS tap gradient. The top level holds the overlap and reorder SRAMs, the
 tap update and a register ring station. The design is built in ASAP7 for
-850 MHz (1,176 ps) at SS, 0.63 V, 100 C.
+850 MHz (1,176 ps) at SS, 0.63 V, 100 C, release 1.0, and as a second speed
+grade for 950 MHz (1,052 ps) from the same RTL and floorplan (`make
+GRADE=950`).
 
-![msd_top routed](runs/msd_top_routed.png)
+![msd_top floorplan: 16 tiles with their overlap SRAMs, regions W and S, pins](runs/msd_top_floorplan.png)
 
-## Targets and results
+## Targets and results: release 1.0, 850 MHz
 
 Figures come from one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a
 clean clone of commit `84b8148` into an empty build folder
@@ -46,14 +48,45 @@ the repeaters on the write bus and the gradient buses, the hold buffers and
 the clock tree. The plan's Size section derives the planned size unit by
 unit, and `make check-targets` holds each unit to it.
 
+## Targets and results: 950 MHz grade
+
+The grade's own target is `core_clk` at 1,052 ps, a goal of `period_ns` at
+most 1.052 in `signoff/950/`, beside the same locked limits. Figures come from
+the grade's build at commit `5098adc` in the working checkout
+(`runs/14-grade-950-closure.rst`): `make GRADE=950 signoff THREADS=8
+SIGNOFF_FLAGS=--record`, then `make GRADE=950 checks`. The top's figures rest
+on the tile's views and on the SRAMs' typical-only views, so they are
+estimates.
+
+| target | specification or grade | measured | run |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1,052 ps, setup slack at least 0 | tile +48.1 ps, top +155.8 ps (sign-off, extracted); flat +47.0 ps | `runs/14-grade-950-closure.rst`, `make GRADE=950 check-flat` |
+| hold at FF | at least 0 | tile +14.7 ps, top +10.0 ps (sign-off); flat +10.0 ps | same |
+| survivor-select loop | one cycle, no exception, no retiming | no exception names the loop; worst loop slack +47.0 ps at SS | `make GRADE=950 check-targets` |
+| throughput | at least 0.88 new symbols per tile cycle | 0.889 | sign-off bench |
+| tile starting utilization | 56% | 56.2%, in release 1.0's outline | `make GRADE=950 check-targets` |
+| plain channels | 12 um at most | 10.03 um widest | same |
+| routing layers | tile M1 to M5; top M1 to M7, M8 and M9 power | as specified; sign-off routing passes at both levels | grade's sign-off |
+| static IR drop | 3% per rail, 0.5% tile and 2.5% top | tile 0.145%, top 0.978%, sum 1.123% | same, `make GRADE=950 check-targets` |
+| SLVT share | 35% of cells at most | tile 5.7%, top 8.2%, all 6.0% | `make GRADE=950 check-targets` |
+| clock tree (plan) | mean arrival at most 420 ps, skew at most 60 ps at SS | 402.2 ps and 55.4 ps, against 572.2 and 63.5 ps at 850 MHz | grade's top sign-off, goals |
+| port registers | within 5% of the period of the budgets' mean | 144 items pass | `make GRADE=950 check-clocks` |
+| cells | as release 1.0 | tile 14,350, top 40,162, 269,762 in all; every unit within the grade's plan | `make GRADE=950 check-targets` |
+| power | none | tile 5.51 mW, top 225.0 mW (201.9 mW of it in the tiles and the SRAMs' typical-only views), estimate | grade's sign-off |
+| sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS | grade's sign-off |
+
 ## Status
+
+### Release 1.0, 850 MHz
 
 Release 1.0 is signed off. From a clean clone and an empty build folder,
 `make signoff` passed both levels' whole sign-off runs and every own check
 (reset, scan shift, targets, flat timing, port-register clocks), `make
 handoff` built and read back every view, and `signoff run --release` gave
 SIGNOFF PASS at `msd_tile` and `msd_top` with `signoff/pending` empty
-(`runs/12-release.rst`). The release runs judged commit `f33b6f3`.
+(`runs/12-release.rst`). The release runs judged commit `f33b6f3`. The grade
+left release 1.0's RTL, constraints, settings values and configurations as
+they were.
 
 Closed:
 
@@ -61,32 +94,52 @@ Closed:
   frozen, and the outline is fixed (`doc/plan.rst`, RTL freeze and outline).
   The locked limits hold the outline as a goal, which both levels meet.
 - Both benches, coverage and mutants pass at both levels.
-- Flat hold at FF: +10.0 ps, from -3.9 ps before the closure work. The flow
-  reads each corner's port budgets as sign-off does. The hold margin is 15 ps
-  in the tile; at the top it is 20 ps on the paths from the data inputs and
-  into and out of the tiles, which flat timing moves, and 10 ps on the top's
-  own paths, which it does not.
-- Hold buffers at the top: 4,494, within the planned 1,700 to 8,000. A 20 ps
-  margin on every path had taken 9,953.
-- The routed ECO keeps setup: a load pin over its slew limit gets one buffer
-  (one in this run), and the design repair runs only if a limit is still
-  broken. Setup at SS is +117.9 ps before the ECO and +117.9 ps after it.
-- The landing check starts from a new, empty build folder.
+- Flat hold at FF: +10.0 ps. The hold margin is 15 ps in the tile; at the top
+  it is 20 ps on the paths from the data inputs and into and out of the
+  tiles, which flat timing moves, and 10 ps on the top's own paths.
+- Hold buffers at the top: 4,494, within the planned 1,700 to 8,000.
+- The routed ECO keeps setup: a load pin over its slew limit gets one buffer,
+  and the design repair runs only if a limit is still broken.
 - `make handoff` built every view from the signed-off layouts and read each
-  one back (HANDOFF PASS: 20 views, 150 files in the manifest); a second call
-  ran no layout stage.
+  one back (HANDOFF PASS: 20 views, 150 files in the manifest).
+- A second `make` after a complete build runs no layout stage. The first
+  `make handoff` after `make signoff` used to run the top's final stage again,
+  because make took that stage's stamp for an intermediate file; the Makefile
+  now declares no file intermediate (`doc/design_review.rst`, H8).
 
 Open:
 
-- Nothing is listed in `signoff/pending`: no item of the sign-off or of our
-  own checks is open.
+- Nothing is listed in `signoff/pending`.
 - Weak points: the top's figures rest on the tile's views and on the SRAMs'
-  typical-only views, and the sign-off drc samples windows of the top. The
-  first `make handoff` call after `make signoff` ran the top's final stage
-  once more (same content, so nothing after it ran again); that call had been
-  stopped and restarted, and the cause is not settled. No own check reads the
-  Liberty views' arcs for a driving cell's delay (`doc/design_review.rst`,
-  hand-off review H2).
+  typical-only views, and the sign-off drc samples windows of the top. No own
+  check reads the Liberty views' arcs for a driving cell's delay
+  (`doc/design_review.rst`, hand-off review H2).
+
+### 950 MHz grade
+
+The grade is signed off on the working build: SIGNOFF PASS at `msd_tile-950`
+and `msd_top-950`, and every own check passes (`runs/14-grade-950-closure.rst`).
+Its release run from a clean clone is recorded in `runs/15-release-1.1.rst`.
+
+Closed:
+
+- Release 1.0's layouts were timed at 1,052 ps by class of path before any
+  change (`runs/13-grade-950-start.rst`): the tile missed by 32 ps and the top
+  by 5 ps on the write bus into the overlap SRAMs.
+- The tile is synthesized and laid out against the grade's period in release
+  1.0's outline, with port budgets that leave it the same time inside
+  (626 ps outside on inputs, 676 ps on outputs). No RTL change was needed.
+- The top's clock tree is built of SLVT buffers every 75 um: mean arrival at
+  SS 402 ps against 572 ps, held by the grade's configuration to the plan.
+- `make GRADE=950 handoff` writes every view at 1,052 ps into
+  `build/950/handoff/` and reads them back.
+
+Open:
+
+- Nothing is listed in `signoff/pending`.
+- The same weak points as release 1.0. The grade's history is planned from its
+  own synthesis (1,030 cells against 780), since synthesis at 1,052 ps builds
+  the history's selects of more, smaller gates.
 
 ## Layout
 
@@ -95,9 +148,11 @@ Open:
 | `msd_tile` | 39.744 x 84.0 um, pins on the west edge (M4), M5 supply straps | 14,363 placed | none |
 | `msd_top` | L of 446.8 x 376.1 um less a 223.4 x 188.1 um northeast notch, 126,039 um2 | 39,648 placed | 16 tiles, 16 `fakeram_256x128`, 4 `fakeram_256x64` |
 
-The routed layouts are in `runs/msd_tile_routed.png` and
-`runs/msd_top_routed.png`, the placed ones in `runs/msd_tile_placed.png` and
-`runs/msd_top_placed.png`.
+The floorplan picture above is drawn from the top's DEF by `make pictures`,
+and both grades share that floorplan. The routed layouts of release 1.0 are in
+`runs/msd_tile_routed.png` and `runs/msd_top_routed.png`, the placed ones in
+`runs/msd_tile_placed.png` and `runs/msd_top_placed.png`, and the grade's
+routed layouts in `runs/950/`.
 
 ## Use
 
@@ -108,7 +163,7 @@ OpenROAD, KLayout, Verilator and Python 3 with NumPy.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, benches and mutants, the tile through placement with its equivalence proof, floorplan check and early sign-off |
+| `make ci` | the test command: model tests, benches and mutants, the tile through placement with its equivalence proof, floorplan check and early sign-off, and the 950 MHz grade's lock and design checks and its tile through placement and early sign-off |
 | `make gds-msd_tile abstract-msd_tile` | the tile from RTL to GDS and its views for the top |
 | `make gds-msd_top` | the top from RTL to GDS, with the tile's views |
 | `make checks` | the project's own checks (reset, scan shift, targets, flat timing, port-register clocks) |
@@ -116,6 +171,8 @@ OpenROAD, KLayout, Verilator and Python 3 with NumPy.
 | `make handoff` | the hand-off views, reports and manifest in `build/handoff/`, checked as they are written |
 | `signoff run signoff/NAME.toml --release` | the release run of one level: every check, and nothing may be open |
 | `signoff run signoff/NAME.toml` | the sign-off of one level |
+| `make GRADE=950 ...` | any of the targets above for the 950 MHz grade, in `build/950/`, with `signoff/950/NAME.toml` |
+| `make GRADE=950 path-classes` | the worst setup and hold of each class of paths in the tile, the top and the flat view; `CLASS_LAYOUTS=build` times release 1.0's layouts with the grade's constraints |
 
 `build/` is a link to a folder under `/var/cache`, made by hand. Every stage
 saves its database and runs again only when the content of its inputs
