@@ -198,3 +198,50 @@ $(HANDOFF_WORK)/readback.pass: $(HANDOFF_VIEWS:%=$(HANDOFF)/%) $(HANDOFF_WORK)/m
 	@$(call handoff_readback,lef,TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(SRAM_LEFS)" \
 	    SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS)" OBSTRUCTION_LAYERS="$(HANDOFF_OBSTRUCTION_LAYERS)",lef)
 	touch $@
+
+# LIBERTY ARCS
+# Each level's clock-to-output arcs in its views of every corner against
+# sign-off's netlist and parasitics of that corner, timed from the functional
+# constraints without the driving cells, one session a level and corner. A
+# driving cell on the clock port would add its delay to every such arc, and
+# the chip would read hold at the block's outputs better than it is. The
+# tile's slow and fast views that laypnr 0.25.0 writes from the full
+# constraints come out byte for byte the same as these, so today the check
+# guards the filter against a later writer that honours the driving cell.
+#
+# Each level's bound lies between the gap that its views show without a
+# driver and the least that a BUFx4 on its clock port adds to their arcs. The
+# tile's views are timed on the layout's own extraction, and sign-off's
+# parasitics make its arcs up to 4.0 ps faster, while a BUFx4 adds 9.5 to
+# 11.6 ps at the fast corner and 23 to 29 ps at the slow one. The top's views
+# are timed on sign-off's parasitics and match within 1.1 ps, but its clock
+# port drives a light net, and a BUFx4 adds only 3.3 to 3.9 ps at the fast
+# corner.
+.PHONY: check-arcs
+ARCS_DIR := $(HANDOFF_WORK)/arcs
+ARCS_BOUND_PS_msd_tile := 5
+ARCS_BOUND_PS_msd_top := 2
+arcs_kit_slow = $(SLOW_LIBS)
+arcs_kit_fast = $(FAST_LIBS)
+arcs_kit_typical = $(TYPICAL_LIBS)
+
+# $(1) is the level, $(2) the corner.
+arcs_libs = $(arcs_kit_$(2)) $(if $(filter msd_top,$(1)),$(msd_top_SRAM_LIBS) $(HANDOFF)/msd_tile/msd_tile_$(2).lib)
+arcs_session = env DESIGN_TOP=$($(1)_TOP) CORNER=$(2) BOUND_PS=$(ARCS_BOUND_PS_$(1)) LIBS="$(call arcs_libs,$(1),$(2))" \
+    NETLIST=$(BUILD)/signoff/$(1)/layout/final.v SPEF=$(BUILD)/signoff/$(1)/parasitics/$(handoff_spef_$(2)).spef \
+    SDC_FILE=$($(1)_SDC_FUNC) VIEW=$(HANDOFF)/$(1)/$(1)_$(2).lib WORK_DIR=$(ARCS_DIR) REPORT=$(ARCS_DIR)/$(1)_$(2).tsv \
+    $(laypnr_check) scripts/check_liberty_arcs.tcl > $(ARCS_DIR)/$(1)_$(2).log 2>&1; \
+    status=$$?; grep -h "^arcs \|^ARCS" $(ARCS_DIR)/$(1)_$(2).log || tail -5 $(ARCS_DIR)/$(1)_$(2).log; \
+    [ $$status -eq 0 ] || failed="$$failed $(1)_$(2)";
+
+check-arcs:
+	mkdir -p $(ARCS_DIR)
+	@for file in $(foreach level,$(HANDOFF_LEVELS),$($(level)_SDC_FUNC) $(BUILD)/signoff/$(level)/layout/final.v \
+	        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib \
+	            $(BUILD)/signoff/$(level)/parasitics/$(handoff_spef_$(corner)).spef)); do \
+	    [ -f $$file ] || { echo "ARCS FAIL: no $$file (the hand-off views and both levels' sign-off must be built)"; exit 1; }; \
+	done
+	@failed=""; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call arcs_session,$(level),$(corner)))) \
+	if [ -n "$$failed" ]; then echo "ARCS FAIL:$$failed"; exit 1; fi; \
+	echo "ARCS PASS"
