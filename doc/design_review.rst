@@ -233,16 +233,16 @@ written. Each names the check that covers it, or says that none does.
      - moderate
      - ``.NOTINTERMEDIATE`` in the Makefile: no file is intermediate, and a stage's result is judged by its stamp's date alone.
      - ``make GRADE=950 handoff`` from a copy of the build as sign-off left it ran no layout stage and passed (``runs/14-grade-950-closure.rst``); the release run of 1.1 repeats it for both grades
-   * - H10
-     - The tile's timing views are written from the layout's own extraction, whose early clock-to-output arcs are up to 3.6 ps later at SS than sign-off's parasitics give, so the chip reads hold at the tile's outputs up to 3.6 ps better than it is.
-     - minor
-     - None yet. The top's views are written from sign-off's parasitics and agree within 1.1 ps. The tile keeps 15 ps of hold margin at its ports, and flat timing with all tiles passes hold.
-     - ``make check-arcs`` reports the gap per arc (``build/handoff_work/arcs/``); ``make check-flat``
    * - H9
      - The check that a sign-off report stands for the build mapped the 950 MHz grade's ``build/950/...`` to ``build/950/950/...``, found the inputs missing and ran both sign-offs again inside ``make handoff``.
      - moderate
      - ``scripts/handoff_signoff.py`` takes a configuration's path as it stands where it already names the build folder.
      - ``make GRADE=950 handoff`` (``runs/14-grade-950-closure.rst``)
+   * - H10
+     - The tile's timing views are written from the layout's own extraction, whose early clock-to-output arcs are up to 3.6 ps later at SS than sign-off's parasitics give, so the chip reads hold at the tile's outputs up to 3.6 ps better than it is.
+     - minor
+     - None yet. The top's views are written from sign-off's parasitics and agree within 1.1 ps. The tile keeps 15 ps of hold margin at its ports, and flat timing with all tiles passes hold.
+     - ``make check-arcs`` reports the gap per arc (``build/handoff_work/arcs/``); ``make check-flat``
 
 950 MHz grade
 -------------
