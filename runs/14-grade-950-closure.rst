@@ -78,6 +78,34 @@ came to 4,384 against 4,494 at 850 MHz.
    SIGNOFF PASS msd_tile-950: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS msd_top-950: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Classes after closure
+---------------------
+
+``make GRADE=950 path-classes`` on the grade's sign-off netlists and
+parasitics, against the start of ``13-grade-950-start`` (setup at SS, ps):
+
+===========================  ==========  ==========
+class                        start       closed
+===========================  ==========  ==========
+tile loop                    -18.7       +47.0
+tile history                 -10.1       +50.0
+tile filter                  -32.3       +60.2
+tile gradient                -15.6       +47.8
+tile branch metrics          +39.0       +69.7
+tile inputs / outputs        +241.8 /    +224.4 /
+                             +129.9      +130.7
+tap broadcast (top view)     +205.2      +228.2
+write bus                    -5.2        +200.9
+LMS update                   +7.6        +164.1
+reorder SRAM pins            +70.6       +155.8
+decision outputs (flat)      +87.5       +142.7
+sample inputs (flat)         +95.7       +180.1
+===========================  ==========  ==========
+
+Hold at FF stays between +10.0 and +15.6 ps in every class of both levels.
+The timer of this script reads the tile's worst path 1.1 ps below sign-off's
+figure (+47.0 against +48.1 ps).
+
 Own checks
 ----------
 
