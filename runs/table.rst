@@ -43,3 +43,33 @@ run  record                          stage       WNS     TNS  hold   overflow  D
 12   ``11-closure-clean``, top       sign-off    +97.3   0    +19.1  0         0      7193
 13   ``12-release``, top             sign-off    +118.9  0    +10.0  0         0      6852
 ===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
+
+950 MHz grade, tile
+-------------------
+
+===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
+run  record                          stage       WNS    TNS  hold   overflow  DRC    area um2
+===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
+1    ``13-grade-950-start``          release 1.0 -32.3  \-   +14.7  \-        \-     2041
+2    ``14-grade-950-closure``        place       +54.1  0    \-     \-        \-     \-
+3    ``14-grade-950-closure``        final       +39.8  0    +15.0  0         0      \-
+4    ``14-grade-950-closure``        sign-off    +48.1  0    +14.7  0         0      2051
+===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
+
+950 MHz grade, top
+------------------
+
+===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
+run  record                          stage       WNS     TNS  hold   overflow  DRC    area um2
+===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
+1    ``13-grade-950-start``          release 1.0 -5.2    \-   +10.0  \-        \-     6852
+2    ``14-grade-950-closure``, A     final       +100.4  0    +10.4  0         0      \-
+3    ``14-grade-950-closure``, B     cts         \-      \-   \-     \-        \-     \-
+4    ``14-grade-950-closure``, C     final       +147.7  0    +10.3  0         0      \-
+5    ``14-grade-950-closure``, C     sign-off    +155.8  0    +10.0  0         0      7105
+===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
+
+Run 1 of each level is release 1.0's signed-off layout timed with the grade's
+constraints (``make GRADE=950 path-classes CLASS_LAYOUTS=build``). Run 3 of
+the top stopped at the clock tree on the slew limit.
+
