@@ -52,15 +52,17 @@ unit, and `make check-targets` holds each unit to it.
 
 The grade's own target is `core_clk` at 1,052 ps, a goal of `period_ns` at
 most 1.052 in `signoff/950/`, beside the same locked limits. Figures come from
-the grade's build at commit `5098adc` in the working checkout
-(`runs/14-grade-950-closure.rst`): `make GRADE=950 signoff THREADS=8
-SIGNOFF_FLAGS=--record`, then `make GRADE=950 checks`. The top's figures rest
-on the tile's views and on the SRAMs' typical-only views, so they are
-estimates.
+the release run of 1.1 (`runs/15-release-1.1.rst`): in a fresh clone of commit
+`5098adc` with an empty build folder, `make GRADE=950 signoff THREADS=8
+SIGNOFF_FLAGS=--record` (both whole sign-off runs and `make GRADE=950
+checks`), then `make GRADE=950 handoff` and `make GRADE=950 check-arcs`. Every
+figure equalled that of the grade's working build
+(`runs/14-grade-950-closure.rst`). The top's figures rest on the tile's views
+and on the SRAMs' typical-only views, so they are estimates.
 
 | target | specification or grade | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1,052 ps, setup slack at least 0 | tile +48.1 ps, top +155.8 ps (sign-off, extracted); flat +47.0 ps | `runs/14-grade-950-closure.rst`, `make GRADE=950 check-flat` |
+| core clock at SS, 0.63 V, 100 C | 1,052 ps, setup slack at least 0 | tile +48.1 ps, top +155.8 ps (sign-off, extracted); flat +47.0 ps | `runs/15-release-1.1.rst`, `make GRADE=950 check-flat` |
 | hold at FF | at least 0 | tile +14.7 ps, top +10.0 ps (sign-off); flat +10.0 ps | same |
 | survivor-select loop | one cycle, no exception, no retiming | no exception names the loop; worst loop slack +47.0 ps at SS | `make GRADE=950 check-targets` |
 | throughput | at least 0.88 new symbols per tile cycle | 0.889 | sign-off bench |
@@ -86,7 +88,9 @@ handoff` built and read back every view, and `signoff run --release` gave
 SIGNOFF PASS at `msd_tile` and `msd_top` with `signoff/pending` empty
 (`runs/12-release.rst`). The release runs judged commit `f33b6f3`. The grade
 left release 1.0's RTL, constraints, settings values and configurations as
-they were.
+they were, and the release run of 1.1 rebuilt release 1.0 from a clean clone
+of `5098adc` with every figure of the record equal, both sign-offs and every
+own check passing, HANDOFF PASS and ARCS PASS (`runs/15-release-1.1.rst`).
 
 Closed:
 
@@ -111,15 +115,19 @@ Open:
 
 - Nothing is listed in `signoff/pending`.
 - Weak points: the top's figures rest on the tile's views and on the SRAMs'
-  typical-only views, and the sign-off drc samples windows of the top. No own
-  check reads the Liberty views' arcs for a driving cell's delay
-  (`doc/design_review.rst`, hand-off review H2).
+  typical-only views, and the sign-off drc samples windows of the top. The
+  tile's timing views are written from the layout's own extraction, whose
+  early clock-to-output arcs are up to 3.6 ps later than sign-off's
+  parasitics give (`doc/design_review.rst`, hand-off review H10).
+- `make check-arcs` now reads the views' clock-to-output arcs for a driving
+  cell's delay (hand-off review H2) and passes at both grades.
 
 ### 950 MHz grade
 
-The grade is signed off on the working build: SIGNOFF PASS at `msd_tile-950`
-and `msd_top-950`, and every own check passes (`runs/14-grade-950-closure.rst`).
-Its release run from a clean clone is recorded in `runs/15-release-1.1.rst`.
+The grade is signed off at both levels: SIGNOFF PASS at `msd_tile-950` and
+`msd_top-950` in the release run of 1.1, with every own check passing (reset,
+scan shift, targets, flat timing, port-register clocks, Liberty arcs) and
+HANDOFF PASS for its views (`runs/15-release-1.1.rst`).
 
 Closed:
 
@@ -169,6 +177,7 @@ OpenROAD, KLayout, Verilator and Python 3 with NumPy.
 | `make checks` | the project's own checks (reset, scan shift, targets, flat timing, port-register clocks) |
 | `make signoff THREADS=8 SIGNOFF_FLAGS=--record` | both levels from a clean checkout to GDS, each level's whole sign-off run, then `make checks` |
 | `make handoff` | the hand-off views, reports and manifest in `build/handoff/`, checked as they are written |
+| `make check-arcs` | the hand-off views' clock-to-output arcs against sign-off's netlists and parasitics, at SS, FF and TT |
 | `signoff run signoff/NAME.toml --release` | the release run of one level: every check, and nothing may be open |
 | `signoff run signoff/NAME.toml` | the sign-off of one level |
 | `make GRADE=950 ...` | any of the targets above for the 950 MHz grade, in `build/950/`, with `signoff/950/NAME.toml` |
