@@ -423,8 +423,8 @@ static drop, tile / top     0.138% / 0.926%          0.145% / 0.978%, estimate
 hand-off views              ``build/handoff/``       ``build/950/handoff/``
 ==========================  =======================  ==========================
 
-The grade's figures above come from the grade's sign-off runs on the working
-build (``runs/14-grade-950-closure.rst``). The top's power and drop take each
+The grade's figures above come from its sign-off runs in the release run of
+1.1 (``runs/15-release-1.1.rst``), equal to those of its working build. The top's power and drop take each
 SRAM at the specification's 3 mW, whatever the clock, and each tile at the
 power of its own run at 1,052 ps, so they are estimates. Eighteen copies come
 to about 4.05 W on the workload (estimate), against about 4.1 W for twenty at
