@@ -46,7 +46,25 @@ Verdicts
 Release runs
 ------------
 
-RELEASE_RUNS
+The release runs judged commit ``29ba47b`` on the build of steps 1 to 3.
+Each ``report.json`` says ``release: true``; the record check compared every
+main figure with ``runs/signoff.csv`` and passed. The grade's top also met
+its goals: ``period_ns`` 1.052 (at most 1.052), ``clock_latency_ns`` 0.4022
+(at most 0.42) and ``clock_skew_ns`` 0.0554 (at most 0.06).
+
+.. code-block:: text
+
+   SIGNOFF PASS msd_tile-950: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS msd_top-950: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS msd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS msd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=============  ==========  ==========
+run            850 MHz     950 MHz
+=============  ==========  ==========
+tile release   6.2 min     5.7 min
+top release    38.4 min    38.6 min
+=============  ==========  ==========
 
 Figures
 -------

@@ -21,6 +21,7 @@ run  record                          stage       WNS    TNS  hold   overflow  DR
 7    ``10-signoff-top``, tile        sign-off    +92.2  0    +10.0  0         0      1995
 8    ``11-closure-clean``, tile      sign-off    +91.8  0    +14.7  0         0      2041
 9    ``12-release``, tile            sign-off    +91.8  0    +14.7  0         0      2041
+10   ``15-release-1.1``, tile        sign-off    +91.8  0    +14.7  0         0      2041
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
 
 Top level
@@ -42,6 +43,7 @@ run  record                          stage       WNS     TNS  hold   overflow  D
 11   ``10-signoff-top``, second      sign-off    +44.8   0    +2.7   0         0      6949
 12   ``11-closure-clean``, top       sign-off    +97.3   0    +19.1  0         0      7193
 13   ``12-release``, top             sign-off    +118.9  0    +10.0  0         0      6852
+14   ``15-release-1.1``, top         sign-off    +118.9  0    +10.0  0         0      6852
 ===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
 
 950 MHz grade, tile
@@ -54,6 +56,7 @@ run  record                          stage       WNS    TNS  hold   overflow  DR
 2    ``14-grade-950-closure``        place       +54.1  0    \-     \-        \-     \-
 3    ``14-grade-950-closure``        final       +39.8  0    +15.0  0         0      \-
 4    ``14-grade-950-closure``        sign-off    +48.1  0    +14.7  0         0      2051
+5    ``15-release-1.1``              sign-off    +48.1  0    +14.7  0         0      2051
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
 
 950 MHz grade, top
@@ -67,6 +70,7 @@ run  record                          stage       WNS     TNS  hold   overflow  D
 3    ``14-grade-950-closure``, B     cts         \-      \-   \-     \-        \-     \-
 4    ``14-grade-950-closure``, C     final       +147.7  0    +10.3  0         0      \-
 5    ``14-grade-950-closure``, C     sign-off    +155.8  0    +10.0  0         0      7105
+6    ``15-release-1.1``              sign-off    +155.8  0    +10.0  0         0      7105
 ===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
 
 Run 1 of each level is release 1.0's signed-off layout timed with the grade's

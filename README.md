@@ -75,7 +75,7 @@ and on the SRAMs' typical-only views, so they are estimates.
 | port registers | within 5% of the period of the budgets' mean | 144 items pass | `make GRADE=950 check-clocks` |
 | cells | as release 1.0 | tile 14,350, top 40,162, 269,762 in all; every unit within the grade's plan | `make GRADE=950 check-targets` |
 | power | none | tile 5.51 mW, top 225.0 mW (201.9 mW of it in the tiles and the SRAMs' typical-only views), estimate | grade's sign-off |
-| sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS | grade's sign-off |
+| sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS, and SIGNOFF PASS under `--release` with nothing open | `runs/15-release-1.1.rst` |
 
 ## Status
 
@@ -90,7 +90,8 @@ SIGNOFF PASS at `msd_tile` and `msd_top` with `signoff/pending` empty
 left release 1.0's RTL, constraints, settings values and configurations as
 they were, and the release run of 1.1 rebuilt release 1.0 from a clean clone
 of `5098adc` with every figure of the record equal, both sign-offs and every
-own check passing, HANDOFF PASS and ARCS PASS (`runs/15-release-1.1.rst`).
+own check passing, HANDOFF PASS and ARCS PASS, and SIGNOFF PASS under
+`--release` at both levels again at commit `29ba47b` (`runs/15-release-1.1.rst`).
 
 Closed:
 
@@ -127,7 +128,9 @@ Open:
 The grade is signed off at both levels: SIGNOFF PASS at `msd_tile-950` and
 `msd_top-950` in the release run of 1.1, with every own check passing (reset,
 scan shift, targets, flat timing, port-register clocks, Liberty arcs) and
-HANDOFF PASS for its views (`runs/15-release-1.1.rst`).
+HANDOFF PASS for its views, and SIGNOFF PASS under `--release` at both levels
+with nothing open (`runs/15-release-1.1.rst`). The release runs judged commit
+`29ba47b`.
 
 Closed:
 
