@@ -112,3 +112,5 @@ Not run or not checked
   clone of ``5098adc``) passed in 26.3 minutes while steps 1 and 2 ran beside
   it on the same machine. Later commits change no file that CI runs but
   ``tools/handoff.mk``, whose new target CI does not call.
+- CI on the landing of ``a995a9c`` (the release commit of 1.1) passed in 1,221
+  s, 20.4 minutes.
