@@ -34,9 +34,14 @@ HANDOFF_CLOCK_CHECK := $(if $(shell grep -lsE '^check-clocks[[:space:]]*:' Makef
 HANDOFF_OBSTRUCTION_LAYERS := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 HANDOFF_SUPPLY_LAYERS := M8 M9
 
+# The manifest names the commit and the register map revision (doc/interface.rst)
+# that the views implement.
+HANDOFF_REVISION ?= 01
+
 handoff: $(HANDOFF_VIEWS:%=$(HANDOFF)/%) $(HANDOFF)/reports/README.txt $(HANDOFF_WORK)/readback.pass
 	cd $(HANDOFF) && { \
 	    echo "commit $$(git -C $(CURDIR) rev-parse HEAD)$$(test -z "$$(git -C $(CURDIR) status --porcelain)" || echo -dirty)"; \
+	    echo "revision $(HANDOFF_REVISION)"; \
 	    find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; \
 	} > MANIFEST
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
@@ -63,11 +68,15 @@ $(HANDOFF_WORK)/signoff_msd_tile.json: $(BUILD)/msd_tile/final.gds $(BUILD)/msd_
 $(HANDOFF_WORK)/signoff_msd_top.json: $(HANDOFF_WORK)/signoff_msd_tile.json $(BUILD)/msd_top/final.gds \
     $(msd_top_TILE_TYPICAL_LIB) FORCE
 
+# Sign-off's report names its inputs under the build folder that the run saw,
+# which an ECO's view of the build replaces (HANDOFF_SIGNOFF_BUILD).
+HANDOFF_SIGNOFF_BUILD ?= $(BUILD)
+
 $(HANDOFF_WORK)/signoff_%.json:
 	mkdir -p $(@D)
-	$(PYTHON) scripts/handoff_signoff.py --report $(BUILD)/signoff/$*/report.json --build $(BUILD) --copy $@ \
+	$(PYTHON) scripts/handoff_signoff.py --report $(BUILD)/signoff/$*/report.json --build $(HANDOFF_SIGNOFF_BUILD) --copy $@ \
 	    || { signoff run $($*_SIGNOFF) -j 8 $(call signoff_out,$*) \
-	        && $(PYTHON) scripts/handoff_signoff.py --report $(BUILD)/signoff/$*/report.json --build $(BUILD) --copy $@; }
+	        && $(PYTHON) scripts/handoff_signoff.py --report $(BUILD)/signoff/$*/report.json --build $(HANDOFF_SIGNOFF_BUILD) --copy $@; }
 
 # TOP LEF VIEW
 # The layout tool writes the view over the bounding box with supply pins at

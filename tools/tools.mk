@@ -11,10 +11,12 @@ LAYPNR_ALLOW :=
 # outline stand a few nanometres past it (GRT-0041), which the router reports
 # at every global route.
 $(BUILD)/msd_top/%: private LAYPNR_ALLOW = GRT-0041
+$(BUILD)/eco1/msd_top/%: private LAYPNR_ALLOW = GRT-0041
 
 # A stage that every level runs alike has one script in flow/, which a level's
-# own script of the same name replaces.
-stage_script = $(firstword $(wildcard $($*_FLOW)/$(1).tcl) flow/$(1).tcl)
+# own script of the same name replaces, and an ECO's folder names its own
+# (STEM_STAGE_SCRIPT).
+stage_script = $(or $($*_$(1)_SCRIPT),$(firstword $(wildcard $($*_FLOW)/$(1).tcl) flow/$(1).tcl))
 
 # A grade's settings file follows the level's own settings.
 grade_env = $(if $($(1)_GRADE_SETTINGS),GRADE_SETTINGS=$($(1)_GRADE_SETTINGS))
