@@ -249,9 +249,12 @@ $(PICTURE_DIR)/msd_top_floorplan.png: $(BUILD)/msd_top/final.def scripts/floorpl
 # Every level from a clean checkout to GDS, each level's whole sign-off run,
 # the tile's first since the top reads its result, then the project's own
 # checks.
+# ECO revisions follow on the released layouts, with their own sign-off runs
+# and checks.
 .PHONY: signoff signoff-msd_tile signoff-msd_top
-signoff: signoff-msd_top
+signoff: signoff-msd_top $$(ECOS:%=signoff-%)
 	$(MAKE) checks
+	$(foreach eco,$(ECOS),$(MAKE) checks-$(eco) &&) true
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -261,3 +264,9 @@ signoff-msd_tile: gds-msd_tile abstract-msd_tile
 
 signoff-msd_top: signoff-msd_tile gds-msd_top
 	signoff run $(msd_top_SIGNOFF) -j 8 $(call signoff_out,msd_top) $(SIGNOFF_FLAGS)
+
+# ECOS
+# Each ECO of the released design keeps its patches, layout script and rules
+# in a folder of its own under eco/, and adds its name to ECOS.
+ECOS :=
+include $(sort $(wildcard eco/*/eco.mk))

@@ -5,6 +5,7 @@ import re
 import sys
 
 COMMIT = re.compile(r"^commit [0-9a-f]{40}(-dirty)?$")
+REVISION = re.compile(r"^revision [0-9]{2}$")
 ENTRY = re.compile(r"^([0-9a-f]{64})  (\S.*)$")
 SOURCE = re.compile(r"\bsource\b")
 BUDGET_NOTE = "# The port budgets count from the mean clock arrival"
@@ -134,7 +135,9 @@ def main():
             lines = file.read().splitlines()
         if not lines or not COMMIT.match(lines[0]):
             faults.append("MANIFEST does not begin with the commit it was built from")
-        for number, line in enumerate(lines[1:], 2):
+        if len(lines) < 2 or not REVISION.match(lines[1]):
+            faults.append("MANIFEST does not name the register map revision on its second line")
+        for number, line in enumerate(lines[2:], 3):
             match = ENTRY.match(line)
             if not match:
                 faults.append(f"MANIFEST:{number}: unread line")
