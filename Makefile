@@ -245,6 +245,12 @@ $(PICTURE_DIR)/msd_top_floorplan.png: $(BUILD)/msd_top/final.def scripts/floorpl
 	    klayout -zz -r scripts/floorplan_picture.py > $(BUILD)/msd_top/logs/floorplan_picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/msd_top/logs/floorplan_picture.log; exit 1; }
 
+# ECOS
+# Each ECO of the released design keeps its patches, layout script and rules
+# in a folder of its own under eco/, and adds its name to ECOS.
+ECOS :=
+include $(sort $(wildcard eco/*/eco.mk))
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, each level's whole sign-off run,
 # the tile's first since the top reads its result, then the project's own
@@ -252,7 +258,7 @@ $(PICTURE_DIR)/msd_top_floorplan.png: $(BUILD)/msd_top/final.def scripts/floorpl
 # ECO revisions follow on the released layouts, with their own sign-off runs
 # and checks.
 .PHONY: signoff signoff-msd_tile signoff-msd_top
-signoff: signoff-msd_top $$(ECOS:%=signoff-%)
+signoff: signoff-msd_top $(addprefix signoff-,$(ECOS))
 	$(MAKE) checks
 	$(foreach eco,$(ECOS),$(MAKE) checks-$(eco) &&) true
 
@@ -264,9 +270,3 @@ signoff-msd_tile: gds-msd_tile abstract-msd_tile
 
 signoff-msd_top: signoff-msd_tile gds-msd_top
 	signoff run $(msd_top_SIGNOFF) -j 8 $(call signoff_out,msd_top) $(SIGNOFF_FLAGS)
-
-# ECOS
-# Each ECO of the released design keeps its patches, layout script and rules
-# in a folder of its own under eco/, and adds its name to ECOS.
-ECOS :=
-include $(sort $(wildcard eco/*/eco.mk))

@@ -4,11 +4,13 @@
 # early sign-off of both levels on their placed layouts. The 950 MHz grade adds
 # its configurations' lock and design checks, and its tile through placement
 # with the floorplan check and the early sign-off against its own constraints.
-.PHONY: ci test-model test-bench test-flow test-grade
+# ECO 1 adds the model tests and the bench runs on its patched copy, and the
+# lock and design checks of both grades' ECO configurations.
+.PHONY: ci test-model test-bench test-flow test-grade test-eco
 
 SIGNOFF_CORES := 8
 
-ci: test-model test-sram-models test-bench test-flow test-grade
+ci: test-model test-sram-models test-bench test-flow test-grade test-eco
 
 test-model:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
@@ -26,3 +28,9 @@ test-grade:
 	signoff run signoff/950/msd_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/msd_tile-950_ci --only lock,design
 	signoff run signoff/950/msd_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/msd_top-950_ci --only lock,design
 	$(MAKE) GRADE=950 place-msd_tile check-floorplan-msd_tile early-msd_tile
+
+test-eco: eco1-sources
+	cd $(BUILD)/eco1/src && $(PYTHON) -m unittest discover -s model -p 'test_*.py'
+	signoff run signoff/eco1/msd_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/msd_top-eco1_ci --only lock,design,bench
+	$(MAKE) GRADE=950 eco1-sources
+	signoff run signoff/950/eco1/msd_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/msd_top-950-eco1_ci --only lock,design

@@ -80,20 +80,35 @@ and ignore writes. Reserved bits read 0.
 ========  ==============  ====  ==========  ========================================
 address   name            type  default     fields
 ========  ==============  ====  ==========  ========================================
-0x00      ID              RO    0x4D534401  design and version
+0x00      ID              RO    see below   design and version
 0x04      CTRL            RW    0x00000001  0 enable, 1 LMS freeze
 0x08      TAP_INIT        RW    0x00000100  9:0 h0, 25:16 h1 (signed)
 0x0C      TARGET          RW    0x00020820  7:0 t0, 15:8 t1 (signed), 18:16 BM shift
 0x10      MU              RW    0x00000010  4:0 LMS step, 0 to 25 (larger reads 25)
 0x14      BLOCKS          RO    0           15:0 blocks started, 31:16 CFG_BLOCK
 0x18      TAPS            RO    0x00000100  9:0 h0, 25:16 h1 of the last started block
-0x1C      SAT_COUNT       RO    0           15:0 tap updates that clipped
+0x1C      SAT_COUNT       RO    0           15:0 tap updates that clipped, see below
 ========  ==============  ====  ==========  ========================================
 
 The defaults give t0 = 32, t1 = 8 and a shift of 2, so a reset design with
-h0 = 1.0 decides a clean channel without any write. Counters wrap at 16 bits and
-clear with the core reset. The RO status reads the core's last report, which is
-at most a few microseconds old.
+h0 = 1.0 decides a clean channel without any write. BLOCKS and CFG_BLOCK wrap
+at 16 bits. All counters clear with the core reset. The RO status reads the
+core's last report, which is at most a few microseconds old.
+
+Two revisions of the register map are built. They differ only in ID and in
+what SAT_COUNT does at its end:
+
+========  ==================================  ==========  ==================================
+revision  built as                            ID          SAT_COUNT after 0xFFFF clips
+========  ==================================  ==========  ==================================
+01        release 1.0 and the 950 MHz grade   0x4D534401  wraps to 0 and counts on
+02        ECO 1 on either grade's top         0x4D534402  holds 0xFFFF until the core reset
+========  ==================================  ==========  ==================================
+
+In revision 02 a SAT_COUNT of 0xFFFF means that at least 65,535 updates
+clipped since the core reset, and software reads it as a clipping alarm. The
+byte at bits 7:0 of ID tells the revisions apart. Every other register, field,
+port, frame and timing is the same in both.
 
 Ring frames
 -----------

@@ -801,3 +801,100 @@ SLVT stays at most 35% of the cells at each level and over the block. The
 loop's registers and the top's clock tree are SLVT by setting, and synthesis
 and the repairs choose SLVT elsewhere by slack. ``make GRADE=950
 check-targets`` holds the shares to the cap.
+
+ECO 1: register map revision 02
+-------------------------------
+
+Revision 02 of the register map makes SAT_COUNT saturate at 0xFFFF and hold
+there until the core reset, and sets the version byte of ID to 02
+(``interface.rst``). BLOCKS keeps wrapping. No port, register, field, timing or
+handshake changes. The change is made as an ECO on the signed-off routed top
+of each grade, and the frozen design is left exactly as it is, so that
+``make`` and ``make GRADE=950`` still rebuild release 1.0 and the grade with
+their recorded figures.
+
+Rule
+~~~~
+
+- The RTL, model and bench changes are patches in ``eco/eco1/``, which make
+  applies to a copy of the sources in ``build/eco1/src`` (``build/950/eco1/src``
+  for the grade). The copy is synthesized with the frozen synthesis script and
+  settings, and with the grade's own constraints.
+- ``scripts/eco_cones.py`` compares the patched netlist with the routed one.
+  Both are simulated on the same 65,536 random patterns of their registers,
+  input ports and macro outputs. A register whose data input has another
+  signature is a changed one, and its fan-in cone is copied gate by gate from
+  the patched netlist back to nets that the routed netlist already has. Those
+  nets are reused, the nearest first. The gates that fed only the old cones
+  are swept.
+- The layout stage (``eco/eco1/layout.tcl``) edits ``build/msd_top/final.odb``
+  and writes into ``build/eco1/msd_top``. Every start cell is locked while the
+  new cells are legalized next to their loads in region W. Only the touched
+  nets lose their wires and are routed again. A timing miss is repaired on
+  the new cells and the touched nets alone, with every other cell and net
+  held. The top's final stage and the GDS stream follow as released.
+- The base has no spare cells, so this is an all-layer ECO. New cells take
+  free sites, and their wires change the signal metals M2 to M7 locally. The
+  fill is placed again around them. The power grid (M8, M9 and their vias),
+  the pins, the outline, the clock tree and every start cell's place stay as
+  released. The tile is not touched.
+- Each grade's ECO has its own sign-off configuration
+  (``signoff/eco1/msd_top.toml`` and ``signoff/950/eco1/msd_top.toml``) with
+  the same locked limits, a ``[frozen]`` table on the released DEF, and its
+  own targets.
+
+What it touches
+~~~~~~~~~~~~~~~
+
+The synthesis diff finds 18 of the 7,901 registers of the top with a new
+next state: the 16 bits of ``u_lms.st_sat_count`` and bits 1:0 of
+``u_ring_station.ring_out_data``, which carries the ID's low byte onto the
+ring. The ID constant itself is no register, so it changes only the ring
+output's read multiplexer.
+
+=====================================  ================  ================
+item (patch report)                    850 MHz           950 MHz
+=====================================  ================  ================
+changed registers                      18                18
+cells copied from the patched netlist  76                128
+inverters for reused nets              17                26
+cells added, the estimate              93                154
+cells swept                            63                95
+new nets                               93                156
+routed nets that gain or lose pins     169               203
+routed nets that go with swept cells   63                95
+nets rerouted, the estimate            325               454
+=====================================  ================  ================
+
+The two grades' netlists differ because each was synthesized against its own
+period, so their cones differ too.
+
+Estimate and targets
+~~~~~~~~~~~~~~~~~~~~
+
+The estimates come from the patch report, before layout. The ECO's own
+targets in its sign-off configuration are:
+
+=================  ====================================  ==========  ==========
+figure             bound                                 850 MHz     950 MHz
+=================  ====================================  ==========  ==========
+``cells_moved``    0                                     0           0
+``cells_added``    twice the cells added                 186         308
+``nets_rerouted``  twice the nets rerouted              650         908
+=================  ====================================  ==========  ==========
+
+The router may also reroute neighbours of the touched nets, which the bound
+on ``nets_rerouted`` leaves room for.
+
+Tests
+~~~~~
+
+The top bench reads ID after reset and at the end of each run, so its
+patched copy expects 0x4D534402. A wrap of SAT_COUNT takes about 2.4 million
+cycles of full traffic, so the saturation is tested at the LMS unit by
+``eco/eco1/tests/sat_count_tb.sv``: it sends one gradient a cycle so that
+every update clips, runs the count 400 clips past 0xFFFF, checks that
+unclipped and frozen updates leave it at 0xFFFF, and checks that a core reset
+in mid-traffic clears it. It stands in the ECO configurations as an extra
+bench, so the mutants of the new logic meet it. The model's patched copy has
+a test of its own for the saturation.

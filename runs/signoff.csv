@@ -53,3 +53,17 @@ msd_top-950,setup_slack_ns,0.155815
 msd_top-950,synth_cells,18580
 msd_top-950,timed_endpoints,38604
 msd_top-950,wire_length_um,913819
+msd_top-eco1,bench_symbols_per_tile_cycle,0.889
+msd_top-eco1,cell_area_um2,6853.88
+msd_top-eco1,core_area_um2,167924
+msd_top-eco1,die_area_um2,168052
+msd_top-eco1,excepted_endpoints,488
+msd_top-eco1,exceptions,18
+msd_top-eco1,hold_slack_ns,0.010004
+msd_top-eco1,max_delays_ns,1.176
+msd_top-eco1,period_ns,1.176
+msd_top-eco1,power_mw,207.264
+msd_top-eco1,setup_slack_ns,0.063411
+msd_top-eco1,synth_cells,18504
+msd_top-eco1,timed_endpoints,38604
+msd_top-eco1,wire_length_um,878504

@@ -708,10 +708,25 @@ def main():
         report.append(f"  {len(members)} fed only the old cone of {group}:")
         for instance in members:
             report.append(f"    {instance} {base.instances[instance][0]}")
+    # Nets of the routed netlist that the ECO rewires: those that the new
+    # cones reuse, the old data nets, and the inputs of swept cells gain or
+    # lose pins; the outputs of swept cells go.
     new_nets = {net for cell in new_cells for pin, net in cell["pins"].items()
                 if cells[cell["master"]]["pins"][pin] == "output"}
+    removed_nets = {nets[0] for instance in dead
+                    for pin, nets in base.instances[instance][1].items()
+                    if cells[base.instances[instance][0]]["pins"][pin] == "output"}
+    rewired = set(reused) | {old for register, pin, root, old in connects}
+    for instance in dead:
+        master, connections = base.instances[instance]
+        for pin, nets in connections.items():
+            if cells[master]["pins"][pin] == "input":
+                rewired.update(net for net in nets if not net.startswith("1'b"))
+    rewired -= removed_nets
     report.append(f"new nets: {len(new_nets)}")
-    report.append(f"routed nets that gain or lose pins: {len(reused) + len(connects)}")
+    report.append(f"routed nets that gain or lose pins: {len(rewired)}")
+    report.append(f"routed nets that go with the swept cells: {len(removed_nets)}")
+    report.append(f"nets rerouted, the estimate: {len(new_nets) + len(rewired) + len(removed_nets)}")
     with open(arguments.report, "w") as file:
         file.write("\n".join(report) + "\n")
     print("\n".join(report[:4 + len(changed)]))

@@ -104,7 +104,7 @@ eco1: $(ECO1)/msd_top/final.gds
 # follows.
 ECOS += eco1
 ECO1_SIGNOFF := $(if $(filter-out 850,$(GRADE)),signoff/$(GRADE)/eco1/msd_top.toml,signoff/eco1/msd_top.toml)
-ECO1_VIEW := $(ECO1)/view
+ECO1_VIEW := $(ECO1)/rev02
 ECO1_VIEW_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1_VIEW) msd_top_DESIGN=$(eco1/msd_top_DESIGN) \
     msd_top_SIGNOFF=$(ECO1_SIGNOFF) HANDOFF_SIGNOFF_BUILD=$(BUILD) HANDOFF_REVISION=02
 

@@ -95,8 +95,8 @@ except = [
 reason = "the sweep removes the gates that fed only the replaced cones of u_lms.st_sat_count and u_ring_station.ring_out_data, once the registers take the cones of the patched netlist"
 
 # ECO 1's own targets. The estimates come from the patch report of the
-# synthesis diff: 93 cells copied or added, and 235 nets that are new or
-# gain or lose pins. Each bound is twice its estimate.
+# synthesis diff: 93 cells added, and 325 nets that are new, gain or lose
+# pins, or go with the swept cells. Each bound is twice its estimate.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -107,7 +107,7 @@ max = 186
 
 [[goal]]
 figure = "nets_rerouted"
-max = 470
+max = 650
 
 # The clip count's saturation is tested at the LMS unit, since full traffic
 # needs about 2.4 million cycles to clip 65,535 times.
