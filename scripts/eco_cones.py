@@ -2,6 +2,7 @@ import argparse
 import gzip
 import hashlib
 import re
+import subprocess
 
 import numpy
 
@@ -445,6 +446,110 @@ def signature(values, net):
     return values.get(net, 0)
 
 
+# PROOF OF REUSED NETS
+# Equal signatures can hide a difference at a single value of a wide sum or
+# compare, which random patterns never meet: at 950 MHz one such reuse left
+# bit 0 of SAT_COUNT unequal to the patched netlist in sign-off's proof. Each
+# net that a cone would reuse is therefore proved equal by the SMT solver, and
+# a candidate that the solver does not prove within its time is not taken.
+SOLVER = ["z3", "-in", "-T:120"]
+
+
+def free_key(netlist, net):
+    """The free value that drives a net, as (key, inverted), or None for a gate."""
+    driver = netlist.driver.get(net)
+    if driver is None:
+        return ("undriven", False)
+    instance, pin = driver
+    if instance == "port":
+        return ("port:" + pin, False)
+    master = netlist.instances[instance][0]
+    cell = netlist.cells[master]
+    function = cell["function"].get(pin)
+    if cell["sequential"] and function is not None and "IQ" in function:
+        return ("state:" + instance, ("IQN" in function) != function.strip().startswith("!"))
+    if cell["sequential"] or function is None:
+        return (f"macro:{instance}/{pin}", False)
+    return None
+
+
+class Prover:
+    def __init__(self, expressions):
+        self.expressions = expressions
+        self.calls = 0
+        self.refused = 0
+
+    def term(self, node, inputs):
+        kind = node[0]
+        if kind == "pin":
+            return inputs[node[1]]
+        if kind == "const":
+            return "true" if node[1] else "false"
+        if kind == "not":
+            return f"(not {self.term(node[1], inputs)})"
+        return f"({kind} {self.term(node[1], inputs)} {self.term(node[2], inputs)})"
+
+    def cone(self, netlist, net, prefix, lines, names, free):
+        """Defines the net's function over free values and returns its term."""
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in names:
+                stack.pop()
+                continue
+            if top.startswith("1'b"):
+                names[top] = "true" if top == "1'b1" else "false"
+                stack.pop()
+                continue
+            key = free_key(netlist, top)
+            if key is not None:
+                if key[0] == "undriven":
+                    names[top] = "false"
+                else:
+                    variable = free.setdefault(key[0], f"v{len(free)}")
+                    names[top] = f"(not {variable})" if key[1] else variable
+                stack.pop()
+                continue
+            instance, pin = netlist.driver[top]
+            master = netlist.instances[instance][0]
+            expression = self.expressions.setdefault((master, pin),
+                                                     Expression(netlist.cells[master]["function"][pin]))
+            inputs = {}
+            missing = []
+            for input_pin in sorted(expression.inputs()):
+                input_net = netlist.pin_net(instance, input_pin)
+                if input_net is None:
+                    inputs[input_pin] = "false"
+                elif input_net in names:
+                    inputs[input_pin] = names[input_net]
+                else:
+                    missing.append(input_net)
+            if missing:
+                stack.extend(missing)
+                continue
+            name = f"{prefix}{len(names)}"
+            lines.append(f"(define-fun {name} () Bool {self.term(expression.tree, inputs)})")
+            names[top] = name
+            stack.pop()
+        return names[net]
+
+    def equal(self, new, new_net, base, base_net, inverted):
+        self.calls += 1
+        lines = []
+        free = {}
+        left = self.cone(new, new_net, "a", lines, {}, free)
+        right = self.cone(base, base_net, "b", lines, {}, free)
+        text = [f"(declare-const {variable} Bool)" for variable in free.values()] + lines
+        relation = f"(= {left} {right})" if inverted else f"(not (= {left} {right}))"
+        text += [f"(assert {relation})", "(check-sat)"]
+        result = subprocess.run(SOLVER, input="\n".join(text), capture_output=True, text=True)
+        verdict = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else ""
+        if verdict == "unsat":
+            return True
+        self.refused += 1
+        return False
+
+
 # DEF PLACES
 def read_places(path):
     places = {}
@@ -538,8 +643,14 @@ def main():
             distance += BUFFER_PENALTY_UM
         return distance
 
-    def nearest(nets, target):
-        return min(nets, key=lambda net: (cost(net, target), net))
+    prover = Prover({})
+
+    def proved(net, candidates, target, inverted):
+        """The nearest candidate that the solver proves equal, if any."""
+        for candidate in sorted(candidates, key=lambda other: (cost(other, target), other))[:4]:
+            if prover.equal(new, net, base, candidate, inverted):
+                return candidate
+        return None
 
     new_cells = []
     new_cell_names = {}
@@ -556,13 +667,16 @@ def main():
         if net.startswith("1'b"):
             raise SystemExit(f"constant {net} in a cone")
         value = new_values[net]
+        chosen = None
         if value not in (0, MASK) and value in index:
-            chosen = nearest(index[value], target)
+            chosen = proved(net, index[value], target, False)
+        if chosen is not None:
             resolved[net] = chosen
             reused[chosen] = reused.get(chosen, 0) + 1
             return chosen
         if value not in (0, MASK) and value ^ MASK in index:
-            chosen = nearest(index[value ^ MASK], target)
+            chosen = proved(net, index[value ^ MASK], target, True)
+        if chosen is not None:
             name = f"{arguments.prefix}inv_{len(inverters)}"
             output = f"{arguments.prefix}inv_{len(inverters)}_y"
             inverters[chosen] = name
@@ -699,6 +813,7 @@ def main():
     report.append(f"cells added: {len(new_cells)}")
     for master in sorted(masters):
         report.append(f"  {masters[master]:4d} {master}")
+    report.append(f"solver proofs of reused nets: {prover.calls}, of which {prover.refused} not proved and not taken")
     report.append(f"nets of the routed netlist reused: {len(reused)}")
     for net in sorted(reused):
         report.append(f"  {net} ({base.driver[net][0]}/{base.driver[net][1]})")

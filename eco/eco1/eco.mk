@@ -105,29 +105,36 @@ eco1: $(ECO1)/msd_top/final.gds
 ECOS += eco1
 ECO1_SIGNOFF := $(if $(filter-out 850,$(GRADE)),signoff/$(GRADE)/eco1/msd_top.toml,signoff/eco1/msd_top.toml)
 ECO1_VIEW := $(ECO1)/rev02
-ECO1_VIEW_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1_VIEW) msd_top_DESIGN=$(eco1/msd_top_DESIGN) \
-    msd_top_SIGNOFF=$(ECO1_SIGNOFF) HANDOFF_SIGNOFF_BUILD=$(BUILD) HANDOFF_REVISION=02
+
+# The view's layouts are built, and its make must not lay them out again
+# under the view's paths, so each one is taken as old (make -o).
+ECO1_VIEW_BUILT := $(addprefix $(ECO1_VIEW)/msd_top/,synth.v final.odb final.def final.spef final.v final.gds) \
+    $(addprefix $(ECO1_VIEW)/msd_tile/,synth.v floorplan.def final.odb final.def final.spef final.v final.gds) \
+    $(addprefix $(ECO1_VIEW)/msd_tile/abstract/,views.txt msd_tile.lef msd_tile_slow.lib msd_tile_fast.lib msd_tile_typical.lib)
+ECO1_VIEW_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(ECO1_VIEW_BUILT)) BUILD=$(ECO1_VIEW) \
+    msd_top_DESIGN=$(eco1/msd_top_DESIGN) msd_top_SIGNOFF=$(ECO1_SIGNOFF) HANDOFF_SIGNOFF_BUILD=$(BUILD) HANDOFF_REVISION=02
 
 .PHONY: signoff-eco1 checks-eco1 handoff-eco1 check-arcs-eco1 eco1-view
 signoff-eco1: signoff-msd_tile eco1 $(msd_top_TILE_TYPICAL_LIB)
 	signoff run $(ECO1_SIGNOFF) -j 8 --out $(BUILD)/signoff/msd_top-eco1 $(SIGNOFF_FLAGS)
 
+# The links are renewed in place, so the view's checks and hand-off stay.
 eco1-view:
-	rm -rf $(ECO1_VIEW)
 	mkdir -p $(ECO1_VIEW)/signoff
-	ln -s $(abspath $(BUILD))/msd_tile $(ECO1_VIEW)/msd_tile
-	ln -s $(abspath $(ECO1))/msd_top $(ECO1_VIEW)/msd_top
-	ln -s $(abspath $(BUILD))/signoff/msd_tile $(ECO1_VIEW)/signoff/msd_tile
-	ln -s $(abspath $(BUILD))/signoff/msd_top-eco1 $(ECO1_VIEW)/signoff/msd_top
+	ln -sfn $(abspath $(BUILD))/msd_tile $(ECO1_VIEW)/msd_tile
+	ln -sfn $(abspath $(ECO1))/msd_top $(ECO1_VIEW)/msd_top
+	ln -sfn $(abspath $(BUILD))/signoff/msd_tile $(ECO1_VIEW)/signoff/msd_tile
+	ln -sfn $(abspath $(BUILD))/signoff/msd_top-eco1 $(ECO1_VIEW)/signoff/msd_top
 
 checks-eco1: eco1-view
 	$(ECO1_VIEW_MAKE) checks
 
-# Pins and outline are frozen, so the top's LEF view equals release 1.0's.
-handoff-eco1: eco1-view
+# Pins and outline are frozen, so the top's LEF view equals that of the
+# grade's release.
+handoff-eco1: handoff eco1-view
 	$(ECO1_VIEW_MAKE) handoff
 	cmp $(ECO1_VIEW)/handoff/msd_top/msd_top.lef $(BUILD)/handoff/msd_top/msd_top.lef
-	@echo "LEF view of revision 02 equal to release's"
+	@echo "LEF view of revision 02 equal to the release's"
 
 check-arcs-eco1: eco1-view
 	$(ECO1_VIEW_MAKE) check-arcs
