@@ -431,6 +431,41 @@ to about 4.05 W on the workload (estimate), against about 4.1 W for twenty at
 850 MHz. The hand-off views of the grade are written and checked as above,
 every Liberty view for 1,052 ps.
 
+Revision 02 (ECO 1)
+-------------------
+
+Revision 02 of the register map is built as an ECO on the routed top of
+either grade (plan, ECO 1). For the chip it differs from the grade's release
+in two register values only:
+
+==============================  ==========================  ==========================
+item                            revision 01                 revision 02
+==============================  ==========================  ==========================
+ID (0x00)                       0x4D534401                  0x4D534402
+SAT_COUNT (0x1C) past 0xFFFF    wraps to 0                  holds 0xFFFF until the
+                                                            core reset
+ports, pins, outline            as released                 the same
+LEF view                        as released                 pins, size and supply pins
+                                                            the same; at 950 MHz some
+                                                            obstructions next to the
+                                                            west edge follow the new
+                                                            wires
+supply grid (M8, M9)            as released                 the same
+clock tree, scan chains         as released                 the same
+setup at SS, top sign-off       +118.9 ps (850), +155.8     +63.4 ps (850), +38.9 ps
+                                ps (950)                    (950)
+hold at FF, top sign-off        +10.0 ps                    +10.0 ps
+hand-off views                  ``build/handoff/``,         ``build/eco1/rev02/handoff/``,
+                                ``build/950/handoff/``      ``build/950/eco1/rev02/handoff/``
+==============================  ==========================  ==========================
+
+Software tells the revisions apart by the low byte of ID. The tile is not
+touched, so its views serve both revisions. The port budgets, constraints,
+resets, scan and ring are those above. The ECO is an all-layer one, so the
+revision needs a full mask set: its new cells take free sites and its wires
+change the signal layers M2 to M7 locally. The revision's manifest names
+revision 02.
+
 Hand-off views
 --------------
 

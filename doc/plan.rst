@@ -880,7 +880,7 @@ figure             bound                                 850 MHz     950 MHz
 =================  ====================================  ==========  ==========
 ``cells_moved``    0                                     0           0
 ``cells_added``    twice the cells added                 186         308
-``nets_rerouted``  twice the nets rerouted              650         908
+``nets_rerouted``  twice the nets rerouted                650         908
 =================  ====================================  ==========  ==========
 
 The router may also reroute neighbours of the touched nets, which the bound

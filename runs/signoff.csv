@@ -53,6 +53,20 @@ msd_top-950,setup_slack_ns,0.155815
 msd_top-950,synth_cells,18580
 msd_top-950,timed_endpoints,38604
 msd_top-950,wire_length_um,913819
+msd_top-950-eco1,bench_symbols_per_tile_cycle,0.889
+msd_top-950-eco1,cell_area_um2,7106.89
+msd_top-950-eco1,core_area_um2,167924
+msd_top-950-eco1,die_area_um2,168052
+msd_top-950-eco1,excepted_endpoints,488
+msd_top-950-eco1,exceptions,18
+msd_top-950-eco1,hold_slack_ns,0.010016
+msd_top-950-eco1,max_delays_ns,1.052
+msd_top-950-eco1,period_ns,1.052
+msd_top-950-eco1,power_mw,224.953
+msd_top-950-eco1,setup_slack_ns,0.03889
+msd_top-950-eco1,synth_cells,18802
+msd_top-950-eco1,timed_endpoints,38604
+msd_top-950-eco1,wire_length_um,915942
 msd_top-eco1,bench_symbols_per_tile_cycle,0.889
 msd_top-eco1,cell_area_um2,6853.88
 msd_top-eco1,core_area_um2,167924

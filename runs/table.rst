@@ -27,24 +27,27 @@ run  record                          stage       WNS    TNS  hold   overflow  DR
 Top level
 ---------
 
-===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
-run  record                          stage       WNS     TNS  hold   overflow  DRC    area um2
-===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
-1    ``04-top-placement``, first     place       -504    \-   \-     \-        \-     \-
-2    ``04-top-placement``, second    place       +137.3  0    +10.7  \-        \-     \-
-3    ``05-top-clock-tree``, first    cts         +118.8  0    +9.9   \-        \-     \-
-4    ``05-top-clock-tree``, final    cts         +111.3  0    +10.0  \-        \-     \-
-5    ``06-top-reorder-stacks``       global      -14.7   -32  -44.0  5 edges   \-     \-
-6    ``07-top-route-repair``         global      \-      \-   \-     20,000    \-     \-
-7    ``08-top-route-timing-only``    global      \-      \-   \-     21        \-     \-
-8    ``09-top-route-closure``, A     global      \-      \-   \-     35        \-     \-
-9    ``09-top-route-closure``, J     route       +195.7  0    +2.6   0         0      \-
-10   ``10-signoff-top``, first       sign-off    +45.4   0    +2.9   0         2      6949
-11   ``10-signoff-top``, second      sign-off    +44.8   0    +2.7   0         0      6949
-12   ``11-closure-clean``, top       sign-off    +97.3   0    +19.1  0         0      7193
-13   ``12-release``, top             sign-off    +118.9  0    +10.0  0         0      6852
-14   ``15-release-1.1``, top         sign-off    +118.9  0    +10.0  0         0      6852
-===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
+===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
+run  record                          stage       WNS     TNS    hold   overflow  DRC    area um2
+===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
+1    ``04-top-placement``, first     place       -504    \-     \-     \-        \-     \-
+2    ``04-top-placement``, second    place       +137.3  0      +10.7  \-        \-     \-
+3    ``05-top-clock-tree``, first    cts         +118.8  0      +9.9   \-        \-     \-
+4    ``05-top-clock-tree``, final    cts         +111.3  0      +10.0  \-        \-     \-
+5    ``06-top-reorder-stacks``       global      -14.7   -32    -44.0  5 edges   \-     \-
+6    ``07-top-route-repair``         global      \-      \-     \-     20,000    \-     \-
+7    ``08-top-route-timing-only``    global      \-      \-     \-     21        \-     \-
+8    ``09-top-route-closure``, A     global      \-      \-     \-     35        \-     \-
+9    ``09-top-route-closure``, J     route       +195.7  0      +2.6   0         0      \-
+10   ``10-signoff-top``, first       sign-off    +45.4   0      +2.9   0         2      6949
+11   ``10-signoff-top``, second      sign-off    +44.8   0      +2.7   0         0      6949
+12   ``11-closure-clean``, top       sign-off    +97.3   0      +19.1  0         0      7193
+13   ``12-release``, top             sign-off    +118.9  0      +10.0  0         0      6852
+14   ``15-release-1.1``, top         sign-off    +118.9  0      +10.0  0         0      6852
+15   ``16-eco1``, ECO 1 routed       eco         -64.5   -187   +10.1  0         0      \-
+16   ``16-eco1``, ECO 1 repaired     final       +20.4   0      +10.1  0         0      \-
+17   ``16-eco1``, ECO 1              sign-off    +63.4   0      +10.0  0         0      6854
+===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
 
 950 MHz grade, tile
 -------------------
@@ -52,7 +55,7 @@ run  record                          stage       WNS     TNS  hold   overflow  D
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
 run  record                          stage       WNS    TNS  hold   overflow  DRC    area um2
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
-1    ``13-grade-950-start``          release 1.0 -32.3  \-   +14.7  \-        \-     2041
+1    ``13-grade-950-start``          release     -32.3  \-   +14.7  \-        \-     2041
 2    ``14-grade-950-closure``        place       +54.1  0    \-     \-        \-     \-
 3    ``14-grade-950-closure``        final       +39.8  0    +15.0  0         0      \-
 4    ``14-grade-950-closure``        sign-off    +48.1  0    +14.7  0         0      2051
@@ -62,18 +65,24 @@ run  record                          stage       WNS    TNS  hold   overflow  DR
 950 MHz grade, top
 ------------------
 
-===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
-run  record                          stage       WNS     TNS  hold   overflow  DRC    area um2
-===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
-1    ``13-grade-950-start``          release 1.0 -5.2    \-   +10.0  \-        \-     6852
-2    ``14-grade-950-closure``, A     final       +100.4  0    +10.4  0         0      \-
-3    ``14-grade-950-closure``, B     cts         \-      \-   \-     \-        \-     \-
-4    ``14-grade-950-closure``, C     final       +147.7  0    +10.3  0         0      \-
-5    ``14-grade-950-closure``, C     sign-off    +155.8  0    +10.0  0         0      7105
-6    ``15-release-1.1``              sign-off    +155.8  0    +10.0  0         0      7105
-===  ==============================  ==========  ======  ===  =====  ========  =====  ==========
+===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
+run  record                          stage       WNS     TNS    hold   overflow  DRC    area um2
+===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
+1    ``13-grade-950-start``          release     -5.2    \-     +10.0  \-        \-     6852
+2    ``14-grade-950-closure``, A     final       +100.4  0      +10.4  0         0      \-
+3    ``14-grade-950-closure``, B     cts         \-      \-     \-     \-        \-     \-
+4    ``14-grade-950-closure``, C     final       +147.7  0      +10.3  0         0      \-
+5    ``14-grade-950-closure``, C     sign-off    +155.8  0      +10.0  0         0      7105
+6    ``15-release-1.1``              sign-off    +155.8  0      +10.0  0         0      7105
+7    ``16-eco1``, ECO 1, first       sign-off    \-      \-     \-     0         \-     \-
+8    ``16-eco1``, ECO 1 routed       eco         -46.4   -246   +10.2  0         0      \-
+9    ``16-eco1``, ECO 1 repaired     final       +21.6   0      +10.3  0         0      \-
+10   ``16-eco1``, ECO 1              sign-off    +38.9   0      +10.0  0         0      7107
+===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
 
-Run 1 of each level is release 1.0's signed-off layout timed with the grade's
-constraints (``make GRADE=950 path-classes CLASS_LAYOUTS=build``). Run 3 of
-the top stopped at the clock tree on the slew limit.
+Run 1 of each level (stage ``release``) is release 1.0's signed-off layout
+timed with the grade's constraints (``make GRADE=950 path-classes
+CLASS_LAYOUTS=build``). Run 3 of the top stopped at the clock tree on the slew
+limit. Run 7 of the top failed sign-off's ``equiv`` on one falsely reused net
+and was stopped there.
 

@@ -129,12 +129,12 @@ eco1-view:
 checks-eco1: eco1-view
 	$(ECO1_VIEW_MAKE) checks
 
-# Pins and outline are frozen, so the top's LEF view equals that of the
-# grade's release.
+# Pins, outline and grid are frozen, so the top's LEF view keeps the grade's
+# released pins, size and supply pins. Its obstructions near the edge follow
+# the wires, which the ECO may have changed there.
 handoff-eco1: handoff eco1-view
 	$(ECO1_VIEW_MAKE) handoff
-	cmp $(ECO1_VIEW)/handoff/msd_top/msd_top.lef $(BUILD)/handoff/msd_top/msd_top.lef
-	@echo "LEF view of revision 02 equal to the release's"
+	$(PYTHON) scripts/lef_frozen.py $(ECO1_VIEW)/handoff/msd_top/msd_top.lef $(BUILD)/handoff/msd_top/msd_top.lef
 
 check-arcs-eco1: eco1-view
 	$(ECO1_VIEW_MAKE) check-arcs

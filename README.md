@@ -10,7 +10,9 @@ and an LMS tap gradient. The top level holds the overlap and reorder SRAMs, the
 tap update and a register ring station. The design is built in ASAP7 for
 850 MHz (1,176 ps) at SS, 0.63 V, 100 C, release 1.0, and as a second speed
 grade for 950 MHz (1,052 ps) from the same RTL and floorplan (`make
-GRADE=950`).
+GRADE=950`). Revision 02 of the register map (SAT_COUNT saturates, ID reads
+0x4D534402) is built as ECO 1 on the routed top of either grade (`make eco1`,
+`eco/eco1/`).
 
 ![msd_top floorplan: 16 tiles with their overlap SRAMs, regions W and S, pins](runs/msd_top_floorplan.png)
 
@@ -76,6 +78,31 @@ and on the SRAMs' typical-only views, so they are estimates.
 | cells | as release 1.0 | tile 14,350, top 40,162, 269,762 in all; every unit within the grade's plan | `make GRADE=950 check-targets` |
 | power | none | tile 5.51 mW, top 225.0 mW (201.9 mW of it in the tiles and the SRAMs' typical-only views), estimate | grade's sign-off |
 | sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS, and SIGNOFF PASS under `--release` with nothing open | `runs/15-release-1.1.rst` |
+
+## Targets and results: revision 02, ECO 1
+
+ECO 1 is a functional ECO on the signed-off routed top of each grade, with
+the frozen design left as it is. It adds new cells in free sites and rewires
+the signal layers locally, so it is an all-layer ECO, not a metal-only one.
+Figures come from the working build at commit `a498c57`, whose release
+layouts are byte-identical to those of the release run of 1.1: `make eco1`,
+`make signoff-eco1` with `--record`, `make checks-eco1` and `make
+handoff-eco1` at each grade (`runs/16-eco1.rst`). The top's figures rest on
+the tile's views and on the SRAMs' typical-only views, so they are
+estimates.
+
+| target | specification or ECO | 850 MHz, `msd_top-eco1` | 950 MHz, `msd_top-950-eco1` | run |
+|---|---|---|---|---|
+| core clock at SS | setup slack at least 0 | +63.4 ps (release +118.9); flat +44.0 ps | +38.9 ps (release +155.8); flat +37.4 ps | `runs/16-eco1.rst`, `make checks-eco1` |
+| hold at FF | at least 0 | +10.0 ps; flat +10.0 ps | +10.0 ps; flat +10.0 ps | same |
+| start cells moved | 0 (`cells_moved`) | 0 | 0 | frozen check |
+| cells added | at most twice the estimate | 93 of at most 186 | 154 of at most 308 | frozen check, patch report |
+| nets rerouted | at most twice the estimate | 346 of at most 650 | 602 of at most 908 | same |
+| frozen | ports, pins, pin order, outline, placement, clock tree, V7 to M9 | no change but the 63 listed swept cells | no change but the 95 listed swept cells | frozen check |
+| equivalence | ECO netlist equal to the patched netlist and RTL | `equiv` and `rtl` pass | `equiv` and `rtl` pass | sign-off |
+| tile | unchanged | views, GDS and database as released | same | `views.txt` |
+| LEF view | pins, size and supply pins as released | byte for byte the release's | pins, size and supply pins as released; 272 of 73,653 obstruction lines new where the ECO rewired next to the west edge | `make handoff-eco1` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | `runs/16-eco1.rst` |
 
 ## Status
 
@@ -152,6 +179,37 @@ Open:
   own synthesis (1,030 cells against 780), since synthesis at 1,052 ps builds
   the history's selects of more, smaller gates.
 
+### Revision 02, ECO 1
+
+ECO 1 is signed off at both grades on the working build: SIGNOFF PASS at
+`msd_top-eco1` and `msd_top-950-eco1`, with every own check passing on the revised
+top and HANDOFF PASS for its views. The release run of 1.2 has not been made,
+so revision 02 is not released.
+
+Closed:
+
+- The RTL, model and bench changes are patches in `eco/eco1/`, applied to a
+  copy in the build folder; `make` still rebuilds both grades' releases with
+  their recorded figures.
+- The synthesis diff is taken by function: 18 registers change (SAT_COUNT
+  and the ring's output byte bits 1:0). Each reused net of the routed design
+  is proved equal by the SMT solver, which refused one false reuse at 950
+  MHz that the first sign-off run had caught in `equiv`.
+- Start cells, pins, outline, clock tree and power grid stay as released, and
+  the tile is untouched.
+- A unit bench drives SAT_COUNT past 0xFFFF and through a core reset; it and
+  the top bench's ID check fail on the unpatched design.
+
+Open:
+
+- The release run of 1.2 from a fresh clone.
+- At 950 MHz the revision's LEF view is not byte-equal to the release's: its
+  pins, size and supply pins are, but obstructions next to the west edge
+  follow the ECO's new wires there.
+- Weak points: the ECO's count logic is now the top's worst setup path at
+  SS; no mutant of the sign-off's draw fell on the new lines, which only hand
+  mutants tested; the same estimates as the releases.
+
 ## Layout
 
 | level | outline | cells | macros |
@@ -174,16 +232,18 @@ OpenROAD, KLayout, Verilator and Python 3 with NumPy.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, benches and mutants, the tile through placement with its equivalence proof, floorplan check and early sign-off, and the 950 MHz grade's lock and design checks and its tile through placement and early sign-off |
+| `make ci` | the test command: model tests, benches and mutants, the tile through placement with its equivalence proof, floorplan check and early sign-off, the 950 MHz grade's lock and design checks and its tile through placement and early sign-off, and ECO 1's model tests, bench runs and lock and design checks on its patched copy |
 | `make gds-msd_tile abstract-msd_tile` | the tile from RTL to GDS and its views for the top |
 | `make gds-msd_top` | the top from RTL to GDS, with the tile's views |
 | `make checks` | the project's own checks (reset, scan shift, targets, flat timing, port-register clocks) |
-| `make signoff THREADS=8 SIGNOFF_FLAGS=--record` | both levels from a clean checkout to GDS, each level's whole sign-off run, then `make checks` |
+| `make signoff THREADS=8 SIGNOFF_FLAGS=--record` | both levels from a clean checkout to GDS, ECO 1 on the released top, each level's and the ECO's whole sign-off run, then `make checks` and `make checks-eco1` |
 | `make handoff` | the hand-off views, reports and manifest in `build/handoff/`, checked as they are written |
 | `make check-arcs` | the hand-off views' clock-to-output arcs against sign-off's netlists and parasitics, at SS, FF and TT |
 | `signoff run signoff/NAME.toml --release` | the release run of one level: every check, and nothing may be open |
 | `signoff run signoff/NAME.toml` | the sign-off of one level |
 | `make GRADE=950 ...` | any of the targets above for the 950 MHz grade, in `build/950/`, with `signoff/950/NAME.toml` |
+| `make eco1` | ECO 1: the patched copy, its synthesis, the cone patch and the layout stage on the released top, to GDS in `build/eco1/msd_top/` |
+| `make signoff-eco1`, `checks-eco1`, `handoff-eco1`, `check-arcs-eco1` | ECO 1's sign-off run, the project's checks, hand-off views and Liberty arcs on the revised top (`build/eco1/rev02/`) |
 | `make GRADE=950 path-classes` | the worst setup and hold of each class of paths in the tile, the top and the flat view; `CLASS_LAYOUTS=build` times release 1.0's layouts with the grade's constraints |
 
 `build/` is a link to a folder under `/var/cache`, made by hand. Every stage
