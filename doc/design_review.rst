@@ -281,3 +281,45 @@ architecture review. These findings come from timing release 1.0's layouts at
      - The grade plans the history from its own synthesis (``scripts/planned_size_950.json``); the loop and history together rose by 3%.
      - ``make GRADE=950 check-targets``
 
+
+ECO 1
+-----
+
+ECO 1 changes two register behaviours and no part of the microarchitecture,
+so it had no architecture review. These findings come from its runs
+(``runs/16-eco1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - At 950 MHz bit 0 of SAT_COUNT reused a routed net whose signature matched the patched netlist's on all 65,536 random patterns, and the ECO netlist was not equal to the patched one.
+     - serious
+     - Every reused net is proved equal by the SMT solver before it is taken; the next candidate or a copied gate stands in.
+     - sign-off ``equiv`` of both grades' ECO
+   * - E2
+     - The copied gates come at synthesis's sizes, and the routed ECO missed setup at SS by 64.5 ps (850 MHz) and 46.4 ps (950 MHz).
+     - serious
+     - A repair on the new cells and the touched nets alone, with every start cell held and locked.
+     - ECO sign-off slack, +63.4 and +38.9 ps
+   * - E3
+     - The repair's legalization moved one start cell by a site to make room for a resized new cell (``cells_moved`` 1).
+     - moderate
+     - Start cells are locked during the repair as well as during the first legalization.
+     - frozen check, ``cells_moved`` 0
+   * - E4
+     - At 950 MHz the ECO rewired nets next to the west edge, and the revision's LEF view differs from the release's in those obstructions.
+     - minor
+     - Pins, size and supply pins are held equal by ``scripts/lef_frozen.py``, which counts the changed obstructions; the revision's own view goes to the chip.
+     - ``make GRADE=950 handoff-eco1``
+   * - E5
+     - The first hand-off of the revision, made in a view of the build, laid the tile and the top out again under the view's paths (same content, new stamps).
+     - moderate
+     - The view's make takes every built layout as old (``make -o``), and the view's links are renewed in place.
+     - ``make handoff-eco1`` runs no layout stage

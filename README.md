@@ -278,6 +278,8 @@ the outline, pins, supply, clocks, resets, scan and the ring for integration.
 - `doc/integration.rst`: notes for chip integration and the hand-off views
 - `tools/README.rst`: the tools the flow uses, their versions and which one
   runs each step
+- `eco/eco1/`: ECO 1's patches, layout stage, unit bench and make rules, and
+  `scripts/eco_cones.py`, which computes its cone patch
 - `runs/`: one record per run that decided something, and the run table
 
 The project writes its own simulation models of the two SRAM macros
