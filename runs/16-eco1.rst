@@ -201,6 +201,15 @@ fails a view with one pin rectangle moved. The LEF view of the grade's
 revision 02 is therefore not byte-equal to the release's, and a chip that
 reads the release's view would miss those obstruction changes.
 
+Pictures
+--------
+
+``make eco1-picture`` draws the revised top around the ECO's cells
+(``runs/eco1_msd_top.png`` and ``runs/950/eco1_msd_top.png``): M2 to M4
+dimmed, the new cells in white and the swept cells' places in orange. The
+new cells stand between the registers and the nets that they reuse, so some
+of them sit in rows far from the old cones, in the grade over 30 um.
+
 Not run or not checked
 ----------------------
 

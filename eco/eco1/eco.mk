@@ -138,3 +138,14 @@ handoff-eco1: handoff eco1-view
 
 check-arcs-eco1: eco1-view
 	$(ECO1_VIEW_MAKE) check-arcs
+
+# PICTURE
+# The revised top around the ECO's cells, for runs/ (make eco1-picture).
+$(PICTURE_DIR)/eco1_msd_top.png: $(ECO1)/msd_top/final.gds $(ECO1)/msd_top/patch.tcl scripts/eco_picture.py
+	env GDS_FILE=$(ECO1)/msd_top/final.gds DEF_FILE=$(ECO1)/msd_top/final.def START_DEF=$(BUILD)/msd_top/final.def \
+	    PATCH_FILE=$(ECO1)/msd_top/patch.tcl LEF_FILES="$(CELL_LEFS)" PICTURE_FILE=$@ PICTURE_SIZE="800 600" \
+	    QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_picture.py > $(ECO1)/msd_top/logs/picture.log 2>&1 \
+	    || { tail -20 $(ECO1)/msd_top/logs/picture.log; exit 1; }
+
+eco1-picture: $(PICTURE_DIR)/eco1_msd_top.png
+.PHONY: eco1-picture
