@@ -206,9 +206,14 @@ Pictures
 
 ``make eco1-picture`` draws the revised top around the ECO's cells
 (``runs/eco1_msd_top.png`` and ``runs/950/eco1_msd_top.png``): M2 to M4
-dimmed, the new cells in white and the swept cells' places in orange. The
-new cells stand between the registers and the nets that they reuse, so some
-of them sit in rows far from the old cones, in the grade over 30 um.
+dimmed, the new cells in white and the swept cells' places in orange. Each
+new cell stands at the centre of its loads and of the nets that it reuses.
+At 850 MHz they lie a median 8.6 um (at most 26.5 um) from the nearest
+changed register. In the grade the count registers stand at the west edge
+(x of 1.4 to 7.2 um), about 140 um from the clip logic whose nets the cones
+reuse, and most new cells sit next to that logic, a median 138 um from the
+nearest changed register, so the cones' last nets are long. Setup there is
++38.9 ps at sign-off.
 
 Not run or not checked
 ----------------------
