@@ -207,8 +207,10 @@ Open:
   pins, size and supply pins are, but obstructions next to the west edge
   follow the ECO's new wires there.
 - Weak points: the ECO's count logic is now the top's worst setup path at
-  SS; no mutant of the sign-off's draw fell on the new lines, which only hand
-  mutants tested; the same estimates as the releases.
+  SS; at 950 MHz most new cells stand about 140 um from the count registers,
+  next to the clip logic whose nets they reuse; no mutant of the sign-off's
+  draw fell on the new lines, which only hand mutants tested; the same
+  estimates as the releases.
 
 ## Layout
 
