@@ -183,8 +183,12 @@ Open:
 
 ECO 1 is signed off at both grades on the working build: SIGNOFF PASS at
 `msd_top-eco1` and `msd_top-950-eco1`, with every own check passing on the revised
-top and HANDOFF PASS for its views. The release run of 1.2 has not been made,
-so revision 02 is not released.
+top and HANDOFF PASS for its views. The release run of 1.2 is under way from a
+fresh clone of `9eb5320`: release 1.0 and ECO 1 at 850 MHz passed every
+sign-off run and own check with every recorded figure equal, and their
+hand-off and Liberty arcs passed (`runs/17-release-1.2.rst`). The grade's
+part and the `--release` runs have not been made, so revision 02 is not
+released.
 
 Closed:
 
@@ -202,7 +206,8 @@ Closed:
 
 Open:
 
-- The release run of 1.2 from a fresh clone.
+- The rest of the release run of 1.2: the grade's `make signoff`, hand-off
+  and arcs, and `signoff run --release` at all six configurations.
 - At 950 MHz the revision's LEF view is not byte-equal to the release's: its
   pins, size and supply pins are, but obstructions next to the west edge
   follow the ECO's new wires there.
