@@ -825,8 +825,9 @@ Rule
   input ports and macro outputs. A register whose data input has another
   signature is a changed one, and its fan-in cone is copied gate by gate from
   the patched netlist back to nets that the routed netlist already has. Those
-  nets are reused, the nearest first. The gates that fed only the old cones
-  are swept.
+  nets are reused, the nearest first, once the SMT solver has proved each one
+  equal; equal signatures alone once hid a difference. The gates that fed
+  only the old cones are swept.
 - The layout stage (``eco/eco1/layout.tcl``) edits ``build/msd_top/final.odb``
   and writes into ``build/eco1/msd_top``. Every start cell is locked while the
   new cells are legalized next to their loads in region W. Only the touched
