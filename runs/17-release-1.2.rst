@@ -64,6 +64,14 @@ The manifests name commit ``9eb5320`` and revisions 01 and 02. Each
 hand-off took the sign-off runs of step 1 as they stood and ran no layout
 stage.
 
+Landing check
+-------------
+
+A trial of the landing check (``.ci/run`` with an empty HOME, on a clean
+clone of ``54bc61e``) passed in 21.2 minutes. It now also runs ECO 1's model
+tests and bench runs on the patched copy and the lock and design checks of
+both ECO configurations.
+
 Not run yet
 -----------
 
