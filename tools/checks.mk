@@ -219,6 +219,15 @@ test-sram-models:
 	test "$$(tail -1 $(CHECKS)/sram_models.log)" = "BENCH PASS"
 	! grep -q "BENCH FAIL" $(CHECKS)/sram_models.log
 
+# ECO MUTANTS
+# The mutants that eco/eco1/tests/mutants.toml draws on the lines of ECO 1,
+# each run on the patched copy with the bench it names. The script runs the
+# simulator command given here.
+.PHONY: check-eco1-mutants
+check-eco1-mutants: eco1-sources
+	$(PYTHON) scripts/eco_mutants.py --list eco/eco1/tests/mutants.toml --src $(BUILD)/eco1/src \
+	    --out $(BUILD)/eco1/mutants --sim "$(poppy_sim)"
+
 # PATH CLASSES
 # Worst setup slack at SS and worst hold slack at FF of each class of paths
 # (the loop, tile ports, tap broadcast, write bus, SRAM pins, reorder buffer,
