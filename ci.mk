@@ -4,8 +4,8 @@
 # early sign-off of both levels on their placed layouts. The 950 MHz grade adds
 # its configurations' lock and design checks, and its tile through placement
 # with the floorplan check and the early sign-off against its own constraints.
-# ECO 1 adds the model tests and the bench runs on its patched copy, and the
-# lock and design checks of both grades' ECO configurations.
+# ECO 1 adds the model tests, the bench runs and its own mutants on its patched
+# copy, and the lock and design checks of both grades' ECO configurations.
 .PHONY: ci test-model test-bench test-flow test-grade test-eco
 
 SIGNOFF_CORES := 8
@@ -31,6 +31,7 @@ test-grade:
 
 test-eco: eco1-sources
 	cd $(BUILD)/eco1/src && $(PYTHON) -m unittest discover -s model -p 'test_*.py'
+	$(MAKE) check-eco1-mutants
 	signoff run signoff/eco1/msd_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/msd_top-eco1_ci --only lock,design,bench
 	$(MAKE) GRADE=950 eco1-sources
 	signoff run signoff/950/eco1/msd_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/msd_top-950-eco1_ci --only lock,design
