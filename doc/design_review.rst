@@ -323,3 +323,8 @@ so it had no architecture review. These findings come from its runs
      - moderate
      - The view's make takes every built layout as old (``make -o``), and the view's links are renewed in place.
      - ``make handoff-eco1`` runs no layout stage
+   * - E6
+     - The sign-off's drawn mutants did not fall on the ECO's new lines, and the three mutants tried on the unit bench by hand could not be run again.
+     - moderate
+     - ``eco/eco1/tests/mutants.toml`` lists eight one-line mutants of the changed lines (the SAT_COUNT limit, its hold, its clip condition, and both changed bits of ID), and ``make check-eco1-mutants`` runs each on the bench named, after the unmutated benches pass.
+     - ``make check-eco1-mutants`` in the landing check: 8 of 8 killed

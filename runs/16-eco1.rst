@@ -132,6 +132,34 @@ were run against the unit bench, and each one failed it: the limit
 (``0001, expected 0000`` after the core reset). The sign-off's own draw of
 mutants did not fall on the new lines, so no drawn mutant tested them.
 
+Since commit ``abe8892`` these mutants, and five more, are a check of their
+own: ``eco/eco1/tests/mutants.toml`` lists eight one-line mutants of the
+changed lines, and ``make check-eco1-mutants`` (``scripts/eco_mutants.py``)
+runs the unmutated unit bench and top smoke test first, then each mutant on
+the bench it names. Run in the working build at ``c1eea8f``, all eight
+failed their bench:
+
+.. code-block:: text
+
+   unmutated sat_count_tb: BENCH PASS
+   unmutated msd_top_tb +test=smoke: BENCH PASS
+   killed sat_limit_fffe (rtl/lms_update.sv: SAT_COUNT_MAX = 16'hFFFE;): BENCH FAIL: 79573 ns: st_sat_count fffe, expected ffff
+   killed sat_hold_dropped (rtl/lms_update.sv: if (clipped)): BENCH FAIL: 79576 ns: st_sat_count 0000, expected ffff
+   killed clip_dropped (rtl/lms_update.sv: if (st_sat_count != SAT_COUNT_MAX)): BENCH FAIL: 80355 ns: st_sat_count 0001, expected 0000
+   killed hold_compare_inverted (rtl/lms_update.sv: if (clipped && st_sat_count == SAT_COUNT_MAX)): BENCH FAIL: 10 ns: st_sat_count 0000, expected 0001
+   killed and_to_or (rtl/lms_update.sv: if (clipped || st_sat_count != SAT_COUNT_MAX)): BENCH FAIL: 79576 ns: st_sat_count 0000, expected ffff
+   killed id_revision_01 (rtl/control_regs.sv: DESIGN_ID         = 32'h4D53_4401;): BENCH FAIL: after reset: register 00 reads 4d534401, expected 4d534402
+   killed id_bit1 (rtl/control_regs.sv: DESIGN_ID         = 32'h4D53_4400;): BENCH FAIL: after reset: register 00 reads 4d534400, expected 4d534402
+   killed id_bit0 (rtl/control_regs.sv: DESIGN_ID         = 32'h4D53_4403;): BENCH FAIL: after reset: register 00 reads 4d534403, expected 4d534402
+   ECO MUTANTS PASS: 8 of 8 killed, 2 unmutated runs pass
+
+The check was seen to fail on bad input: a mutant that changes only the
+comment beside SAT_COUNT_MAX survived (``ECO MUTANTS FAIL: 1 of 1
+survived``), a text not in the file stopped it (``occurs 0 times, not
+once``), and so did an unknown simulator option (``the simulator stopped
+with status 2``). The landing check runs it. The mutants change the RTL;
+the ECO netlist is held to that RTL by ``equiv`` and ``rtl``.
+
 The patch changes these lines of release 1.0's tests, which the change makes
 wrong: ``ID_VALUE`` in ``tb/msd_top_tb.sv`` (0x4D534401 to 0x4D534402). No
 existing test drives SAT_COUNT to its end, so no line about its wrap
@@ -220,8 +248,9 @@ Not run or not checked
 
 - The release run of 1.2 (a fresh clone, ``make signoff`` of both grades
   with the ECO, the hand-offs and ``--release`` at every configuration).
-- No drawn mutant fell on the new lines; only the hand mutants above
-  tested the unit bench against them.
+- No mutant of the sign-off's draw fell on the new lines. The project's own
+  eight mutants of those lines (above) all fail their bench; they are the
+  only mutants that test them, and they were chosen, not drawn.
 - The ECO costs setup: the new count logic is now the top's worst path
   at SS in both grades.
 - At 950 MHz the revision's LEF view differs from the release's in its

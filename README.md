@@ -214,7 +214,8 @@ Open:
 - Weak points: the ECO's count logic is now the top's worst setup path at
   SS; at 950 MHz most new cells stand about 140 um from the count registers,
   next to the clip logic whose nets they reuse; no mutant of the sign-off's
-  draw fell on the new lines, which only hand mutants tested; the same
+  draw fell on the new lines, so only the project's eight chosen mutants of
+  those lines test them (`make check-eco1-mutants`, all killed); the same
   estimates as the releases.
 
 ## Layout
@@ -239,7 +240,7 @@ OpenROAD, KLayout, Verilator and Python 3 with NumPy.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, benches and mutants, the tile through placement with its equivalence proof, floorplan check and early sign-off, the 950 MHz grade's lock and design checks and its tile through placement and early sign-off, and ECO 1's model tests, bench runs and lock and design checks on its patched copy |
+| `make ci` | the test command: model tests, benches and mutants, the tile through placement with its equivalence proof, floorplan check and early sign-off, the 950 MHz grade's lock and design checks and its tile through placement and early sign-off, and ECO 1's model tests, bench runs, own mutants and lock and design checks on its patched copy |
 | `make gds-msd_tile abstract-msd_tile` | the tile from RTL to GDS and its views for the top |
 | `make gds-msd_top` | the top from RTL to GDS, with the tile's views |
 | `make checks` | the project's own checks (reset, scan shift, targets, flat timing, port-register clocks) |
@@ -250,6 +251,7 @@ OpenROAD, KLayout, Verilator and Python 3 with NumPy.
 | `signoff run signoff/NAME.toml` | the sign-off of one level |
 | `make GRADE=950 ...` | any of the targets above for the 950 MHz grade, in `build/950/`, with `signoff/950/NAME.toml` |
 | `make eco1` | ECO 1: the patched copy, its synthesis, the cone patch and the layout stage on the released top, to GDS in `build/eco1/msd_top/` |
+| `make check-eco1-mutants` | eight one-line mutants of ECO 1's changed lines, each run on the bench that its list names (`eco/eco1/tests/mutants.toml`) |
 | `make signoff-eco1`, `checks-eco1`, `handoff-eco1`, `check-arcs-eco1` | ECO 1's sign-off run, the project's checks, hand-off views and Liberty arcs on the revised top (`build/eco1/rev02/`) |
 | `make GRADE=950 path-classes` | the worst setup and hold of each class of paths in the tile, the top and the flat view; `CLASS_LAYOUTS=build` times release 1.0's layouts with the grade's constraints |
 
