@@ -72,6 +72,14 @@ clone of ``54bc61e``) passed in 21.2 minutes. It now also runs ECO 1's model
 tests and bench runs on the patched copy and the lock and design checks of
 both ECO configurations.
 
+A second trial, on a clean clone of ``e9ce98e``, which adds ECO 1's own
+mutant check (``make check-eco1-mutants``, 8 of 8 killed in the trial),
+passed in 23.3 minutes while step 2 ran beside it on 8 cores. A trial before
+it was started with the whole environment cleared, not only HOME, and failed
+in the tile's synthesis because the kit's root folder (``FLOW_HOME``) was
+unset; the landing check runs with the machine's environment and an empty
+HOME.
+
 Not run yet
 -----------
 
