@@ -3,7 +3,9 @@ Release run of 1.2
 
 The release run of 1.2 takes a fresh clone of commit ``9eb5320`` next to the
 project's checkout, with ``build/`` linked to a new, empty folder. Commits
-after ``9eb5320`` add only records and documents. The run has these steps:
+after ``9eb5320`` add records, documents and ECO 1's own mutant check
+(``abe8892`` to ``c1eea8f``), which is no input of any stage or sign-off
+run. The run has these steps:
 
 1. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: release 1.0 from RTL to
    GDS, ECO 1 on its top, the three whole sign-off runs, ``make checks`` and
@@ -12,10 +14,13 @@ after ``9eb5320`` add only records and documents. The run has these steps:
    the grade.
 3. ``make handoff-eco1``, which builds the release's views first, and ``make
    check-arcs`` and ``make check-arcs-eco1``, at both grades.
-4. ``signoff run --release`` at ``msd_tile``, ``msd_top`` and
-   ``msd_top-eco1`` and the grade's three, with ``signoff/pending`` empty.
+4. At commit ``e9ce98e``: ``make check-eco1-mutants``, then ``signoff run
+   --release`` at ``msd_tile``, ``msd_top`` and ``msd_top-eco1`` and the
+   grade's three, with ``signoff/pending`` empty.
 
-Steps 1 to 3 have run, and step 4 is under way. The grade's layouts, its ECO
+All four steps have run and passed, so release 1.2 is released: release 1.0
+and the 950 MHz grade unchanged, and revision 02 (ECO 1) on the routed top
+of each. The grade's layouts, its ECO
 included, were built beside step 1 (``make GRADE=950 gds-msd_tile
 abstract-msd_tile tile-typical gds-msd_top eco1``, 6.9 minutes).
 
@@ -132,8 +137,49 @@ in the tile's synthesis because the kit's root folder (``FLOW_HOME``) was
 unset; the landing check runs with the machine's environment and an empty
 HOME.
 
-Not run yet
------------
+Step 4
+------
 
-Step 2, step 3 at 950 MHz and step 4 have not run, so release 1.2 is not
-released.
+The clone was moved to ``e9ce98e`` (``git status`` clean, ``signoff/pending``
+empty), and no stage ran again. The ECO's own mutants came first, then the
+six release runs, one at a time with 8 threads:
+
+.. code-block:: text
+
+   ECO MUTANTS PASS: 8 of 8 killed, 2 unmutated runs pass
+   SIGNOFF PASS msd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS msd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS msd_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS msd_tile-950: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS msd_top-950: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS msd_top-950-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+They took 5, 38, 38, 7, 40 and 38 minutes. Each ``report.json`` says
+``release: true``, and the record check passed in each, against
+``runs/signoff.csv``. Every figure of the six reports other than run times
+equals that of the working build's reports (83, 91 and 96 figures a grade),
+among them:
+
+.. code-block:: text
+
+   configuration      setup SS   hold FF   cell area um2   drc
+   msd_tile           +91.8 ps   +14.7 ps  2040.7          0
+   msd_top            +118.9 ps  +10.0 ps  6851.9          0
+   msd_top-eco1       +63.4 ps   +10.0 ps  6853.9          0
+   msd_tile-950       +48.1 ps   +14.7 ps  2051.4          0
+   msd_top-950        +155.8 ps  +10.0 ps  7104.6          0
+   msd_top-950-eco1   +38.9 ps   +10.0 ps  7106.9          0
+
+What stays open
+---------------
+
+- At 950 MHz the revision's LEF view is not byte-equal to the release's,
+  although the issue asked for that: pins, size and supply pins are equal,
+  and 272 obstruction lines are new and 362 gone of 73,653, next to the west
+  edge where the ECO rewired nets (review E4). At 850 MHz it is byte-equal.
+- The weak points of ``runs/16-eco1.rst`` stand: the count logic is now the
+  top's worst setup path at SS in both grades; at 950 MHz most new cells
+  stand about 140 um from the count registers; only the project's chosen
+  mutants test the new lines.
+- The top's figures rest on the tile's views and on the SRAMs' typical-only
+  views, and the top's drc samples windows, as in the earlier releases.

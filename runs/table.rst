@@ -22,6 +22,7 @@ run  record                          stage       WNS    TNS  hold   overflow  DR
 8    ``11-closure-clean``, tile      sign-off    +91.8  0    +14.7  0         0      2041
 9    ``12-release``, tile            sign-off    +91.8  0    +14.7  0         0      2041
 10   ``15-release-1.1``, tile        sign-off    +91.8  0    +14.7  0         0      2041
+11   ``17-release-1.2``, tile        sign-off    +91.8  0    +14.7  0         0      2041
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
 
 Top level
@@ -47,6 +48,8 @@ run  record                          stage       WNS     TNS    hold   overflow 
 15   ``16-eco1``, ECO 1 routed       eco         -64.5   -187   +10.1  0         0      \-
 16   ``16-eco1``, ECO 1 repaired     final       +20.4   0      +10.1  0         0      \-
 17   ``16-eco1``, ECO 1              sign-off    +63.4   0      +10.0  0         0      6854
+18   ``17-release-1.2``, top         sign-off    +118.9  0      +10.0  0         0      6852
+19   ``17-release-1.2``, ECO 1       sign-off    +63.4   0      +10.0  0         0      6854
 ===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
 
 950 MHz grade, tile
@@ -60,6 +63,7 @@ run  record                          stage       WNS    TNS  hold   overflow  DR
 3    ``14-grade-950-closure``        final       +39.8  0    +15.0  0         0      \-
 4    ``14-grade-950-closure``        sign-off    +48.1  0    +14.7  0         0      2051
 5    ``15-release-1.1``              sign-off    +48.1  0    +14.7  0         0      2051
+6    ``17-release-1.2``              sign-off    +48.1  0    +14.7  0         0      2051
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
 
 950 MHz grade, top
@@ -78,6 +82,8 @@ run  record                          stage       WNS     TNS    hold   overflow 
 8    ``16-eco1``, ECO 1 routed       eco         -46.4   -246   +10.2  0         0      \-
 9    ``16-eco1``, ECO 1 repaired     final       +21.6   0      +10.3  0         0      \-
 10   ``16-eco1``, ECO 1              sign-off    +38.9   0      +10.0  0         0      7107
+11   ``17-release-1.2``              sign-off    +155.8  0      +10.0  0         0      7105
+12   ``17-release-1.2``, ECO 1       sign-off    +38.9   0      +10.0  0         0      7107
 ===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
 
 Run 1 of each level (stage ``release``) is release 1.0's signed-off layout

@@ -22,8 +22,11 @@ Figures come from one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a
 clean clone of commit `84b8148` into an empty build folder
 (`runs/12-release.rst`). On the same build, `make handoff` and `signoff run
 --release` at both levels followed at commit `f33b6f3`, which adds only the
-hand-off check's corner order and that run's record to `84b8148`. The top's figures rest on the tile's views and on the
-SRAMs' typical-only views, so they are estimates.
+hand-off check's corner order and that run's record to `84b8148`. The
+release runs of 1.1 and 1.2 rebuilt release 1.0 from fresh clones with every
+recorded figure equal (`runs/15-release-1.1.rst`, `runs/17-release-1.2.rst`).
+The top's figures rest on the tile's views and on the SRAMs' typical-only
+views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,7 +42,7 @@ SRAMs' typical-only views, so they are estimates.
 | port registers | within 5% of the period of the budgets' mean, flat move within the margin kept there | 144 items pass; the flat view moves the top's core groups by +5.4 ps at FF and +15.2 ps at SS, against 20 ps | `make check-clocks` |
 | cells | estimates: tile about 24,000, top about 14,000, about 400,000 in all | tile 14,363 (planned 12,400 to 15,700), top 39,648 (planned 32,400 to 47,800), 269,456 in all (planned 230,800 to 299,000); every unit and class within its plan | `make check-targets` |
 | SRAMs | 20 | 16 `fakeram_256x128`, 4 `fakeram_256x64` | routed top |
-| sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS, and SIGNOFF PASS under `--release` with nothing open | `runs/12-release.rst` |
+| sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS, and SIGNOFF PASS under `--release` with nothing open | `runs/12-release.rst`, again in `runs/17-release-1.2.rst` |
 
 The cell counts do not meet the specification's estimates, and the design is
 not padded to reach them. The tile holds every unit at the widths of the plan
@@ -59,7 +62,8 @@ the release run of 1.1 (`runs/15-release-1.1.rst`): in a fresh clone of commit
 SIGNOFF_FLAGS=--record` (both whole sign-off runs and `make GRADE=950
 checks`), then `make GRADE=950 handoff` and `make GRADE=950 check-arcs`. Every
 figure equalled that of the grade's working build
-(`runs/14-grade-950-closure.rst`). The top's figures rest on the tile's views
+(`runs/14-grade-950-closure.rst`), and the release run of 1.2 rebuilt the
+grade with every recorded figure equal again (`runs/17-release-1.2.rst`). The top's figures rest on the tile's views
 and on the SRAMs' typical-only views, so they are estimates.
 
 | target | specification or grade | measured | run |
@@ -77,19 +81,23 @@ and on the SRAMs' typical-only views, so they are estimates.
 | port registers | within 5% of the period of the budgets' mean | 144 items pass | `make GRADE=950 check-clocks` |
 | cells | as release 1.0 | tile 14,350, top 40,162, 269,762 in all; every unit within the grade's plan | `make GRADE=950 check-targets` |
 | power | none | tile 5.51 mW, top 225.0 mW (201.9 mW of it in the tiles and the SRAMs' typical-only views), estimate | grade's sign-off |
-| sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS, and SIGNOFF PASS under `--release` with nothing open | `runs/15-release-1.1.rst` |
+| sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS, and SIGNOFF PASS under `--release` with nothing open | `runs/15-release-1.1.rst`, again in `runs/17-release-1.2.rst` |
 
 ## Targets and results: revision 02, ECO 1
 
 ECO 1 is a functional ECO on the signed-off routed top of each grade, with
 the frozen design left as it is. It adds new cells in free sites and rewires
 the signal layers locally, so it is an all-layer ECO, not a metal-only one.
-Figures come from the working build at commit `a498c57`, whose release
-layouts are byte-identical to those of the release run of 1.1: `make eco1`,
-`make signoff-eco1` with `--record`, `make checks-eco1` and `make
-handoff-eco1` at each grade (`runs/16-eco1.rst`). The top's figures rest on
-the tile's views and on the SRAMs' typical-only views, so they are
-estimates.
+Figures come from the release run of 1.2 (`runs/17-release-1.2.rst`): in a
+fresh clone of commit `9eb5320` with an empty build folder, `make signoff`
+and `make GRADE=950 signoff` with `--record` built both releases and ECO 1
+on each, and ran every sign-off run and own check; `make handoff-eco1`,
+`make check-arcs` and `make check-arcs-eco1` followed at each grade, and
+`signoff run --release` at all six configurations judged commit `e9ce98e`,
+which adds only documents, records and the ECO's own mutant check. Every
+recorded figure equalled the working build's (`runs/16-eco1.rst`). The
+top's figures rest on the tile's views and on the SRAMs' typical-only
+views, so they are estimates.
 
 | target | specification or ECO | 850 MHz, `msd_top-eco1` | 950 MHz, `msd_top-950-eco1` | run |
 |---|---|---|---|---|
@@ -102,7 +110,8 @@ estimates.
 | equivalence | ECO netlist equal to the patched netlist and RTL | `equiv` and `rtl` pass | `equiv` and `rtl` pass | sign-off |
 | tile | unchanged | views, GDS and database as released | same | `views.txt` |
 | LEF view | pins, size and supply pins as released | byte for byte the release's | pins, size and supply pins as released; 272 of 73,653 obstruction lines new where the ECO rewired next to the west edge | `make handoff-eco1` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | `runs/16-eco1.rst` |
+| own mutants | each mutant of a changed line fails its bench | 8 of 8 one-line mutants of the changed lines killed (the RTL is shared by both grades) | same | `make check-eco1-mutants` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; SIGNOFF PASS under `--release`, 31 checks, nothing open | SIGNOFF PASS, 30 checks; SIGNOFF PASS under `--release`, 31 checks, nothing open | `runs/17-release-1.2.rst` |
 
 ## Status
 
@@ -119,6 +128,9 @@ they were, and the release run of 1.1 rebuilt release 1.0 from a clean clone
 of `5098adc` with every figure of the record equal, both sign-offs and every
 own check passing, HANDOFF PASS and ARCS PASS, and SIGNOFF PASS under
 `--release` at both levels again at commit `29ba47b` (`runs/15-release-1.1.rst`).
+The release run of 1.2 did the same once more, from a fresh clone of
+`9eb5320`, with the `--release` runs at commit `e9ce98e`
+(`runs/17-release-1.2.rst`).
 
 Closed:
 
@@ -157,7 +169,9 @@ The grade is signed off at both levels: SIGNOFF PASS at `msd_tile-950` and
 scan shift, targets, flat timing, port-register clocks, Liberty arcs) and
 HANDOFF PASS for its views, and SIGNOFF PASS under `--release` at both levels
 with nothing open (`runs/15-release-1.1.rst`). The release runs judged commit
-`29ba47b`.
+`29ba47b`. The release run of 1.2 rebuilt and signed off the grade again,
+with every recorded figure equal and SIGNOFF PASS under `--release` at both
+levels (`runs/17-release-1.2.rst`).
 
 Closed:
 
@@ -181,14 +195,14 @@ Open:
 
 ### Revision 02, ECO 1
 
-ECO 1 is signed off at both grades on the working build: SIGNOFF PASS at
-`msd_top-eco1` and `msd_top-950-eco1`, with every own check passing on the revised
-top and HANDOFF PASS for its views. The release run of 1.2 is under way from a
-fresh clone of `9eb5320`: release 1.0 and ECO 1 at 850 MHz passed every
-sign-off run and own check with every recorded figure equal, and their
-hand-off and Liberty arcs passed (`runs/17-release-1.2.rst`). The grade's
-part and the `--release` runs have not been made, so revision 02 is not
-released.
+Revision 02 is released at both grades. In the release run of 1.2, from a
+fresh clone of `9eb5320` into an empty build folder, `make signoff` and
+`make GRADE=950 signoff` rebuilt both releases and ECO 1 on each, with
+SIGNOFF PASS at all six configurations, every own check passing on both
+revisions and every recorded figure equal. HANDOFF PASS and ARCS PASS
+followed for both revisions of both grades, and `signoff run --release`
+gave SIGNOFF PASS at `msd_tile`, `msd_top`, `msd_top-eco1` and the grade's
+three, with `signoff/pending` empty (`runs/17-release-1.2.rst`).
 
 Closed:
 
@@ -202,12 +216,12 @@ Closed:
 - Start cells, pins, outline, clock tree and power grid stay as released, and
   the tile is untouched.
 - A unit bench drives SAT_COUNT past 0xFFFF and through a core reset; it and
-  the top bench's ID check fail on the unpatched design.
+  the top bench's ID check fail on the unpatched design. Eight one-line
+  mutants of the changed lines each fail their bench (`make
+  check-eco1-mutants`, in the landing check).
 
 Open:
 
-- The rest of the release run of 1.2: the grade's `make signoff`, hand-off
-  and arcs, and `signoff run --release` at all six configurations.
 - At 950 MHz the revision's LEF view is not byte-equal to the release's: its
   pins, size and supply pins are, but obstructions next to the west edge
   follow the ECO's new wires there.
