@@ -20,9 +20,9 @@ run. The run has these steps:
 
 All four steps have run and passed, so release 1.2 is released: release 1.0
 and the 950 MHz grade unchanged, and revision 02 (ECO 1) on the routed top
-of each. The grade's layouts, its ECO
-included, were built beside step 1 (``make GRADE=950 gds-msd_tile
-abstract-msd_tile tile-typical gds-msd_top eco1``, 6.9 minutes).
+of each. The grade's layouts, its ECO included, were built beside step 1
+(``make GRADE=950 gds-msd_tile abstract-msd_tile tile-typical gds-msd_top
+eco1``, 6.9 minutes).
 
 Step 1
 ------
@@ -157,7 +157,7 @@ six release runs, one at a time with 8 threads:
 They took 5, 38, 38, 7, 40 and 38 minutes. Each ``report.json`` says
 ``release: true``, and the record check passed in each, against
 ``runs/signoff.csv``. Every figure of the six reports other than run times
-equals that of the working build's reports (83, 91 and 96 figures a grade),
+equals that of the working build's reports (83 figures for each tile, 91 for each release top and 96 for each ECO top),
 among them:
 
 .. code-block:: text
