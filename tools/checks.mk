@@ -1,5 +1,7 @@
 # PROJECT CHECKS
 .PHONY: checks check-reset check-scan check-targets check-flat
+# A base adds its own checks to BASE_CHECKS.
+CHECK_LIST := check-reset check-scan check-targets check-flat check-clocks $(BASE_CHECKS)
 
 POPPY := poppy
 CHECKS := $(BUILD)/checks
@@ -25,7 +27,7 @@ require = test -n "$(1)" || { echo "$(2)"; exit 1; }
 
 checks:
 	@failed=""; \
-	for check in check-reset check-scan check-targets check-flat check-clocks; do \
+	for check in $(CHECK_LIST); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
@@ -207,6 +209,32 @@ check-clocks:
 	    --mode func --mode shift --corner $(FLAT_SPEF_slow) --corner $(FLAT_SPEF_fast) \
 	    $(foreach level,$(CLOCK_LEVELS),--signoff $(level)=$(BUILD)/signoff/$(level)/report.json) \
 	    --offset-pct $(CLOCK_OFFSET_PCT) $(foreach level,$(CLOCK_LEVELS),--shift-ps $(level)=$(CLOCK_SHIFT_PS_$(level)))
+
+# SPARE CELLS
+# The clusters of each level's last database against the spare plan: the mix,
+# the spares' share of the placed cells, each register's distance to a
+# cluster, the ties and dont_touch. SPARE_USED_OK=1 lets an ECO's used spares
+# pass and lists them.
+.PHONY: check-spares
+SPARE_REACH_UM_msd_tile := 20
+SPARE_REACH_UM_msd_top := 50
+SPARE_SHARE_MIN_PCT := 1
+SPARE_SHARE_MAX_PCT := 3
+SPARE_USED_OK ?= 0
+
+check-spares: $(CHECK_LEVELS:%=check-spares-%)
+
+check-spares-%:
+	mkdir -p $(CHECKS)/$*
+	@$(call require,$(call latest,$*,odb),spares check: FAIL no placed database of $* in $(BUILD)/$*)
+	@echo "database $(call latest,$*,odb)"
+	@env ODB_FILE=$(call latest,$*,odb) LEVEL=$* REACH_UM=$(SPARE_REACH_UM_$*) SHARE_MIN=$(SPARE_SHARE_MIN_PCT) \
+	    SHARE_MAX=$(SPARE_SHARE_MAX_PCT) USED_OK=$(SPARE_USED_OK) SPARE_MIX=flow/spare_mix.tcl OUTPUT=$(CHECKS)/$*/spares.json \
+	    $(laypnr_check) scripts/check_spares.tcl > $(CHECKS)/$*/spares.log 2>&1; \
+	status=$$?; \
+	grep -h "^spares check\|^  " $(CHECKS)/$*/spares.log || tail -5 $(CHECKS)/$*/spares.log; \
+	grep -q "^spares check: PASS" $(CHECKS)/$*/spares.log && exit $$status; \
+	exit 1
 
 # SRAM MODELS
 # The project's own macro models against review R7, in four states.

@@ -128,3 +128,15 @@ define prove_equal
 	tail -3 $(BUILD)/$*/logs/equivalence.log
 	touch $@
 endef
+
+# PATCH SYNTHESIS
+# A metal-only ECO's rectification, synthesized onto the spare cells alone:
+# every other cell of the libraries is kept out. $(1) is the patch's RTL, $(2)
+# its module and $(3) the netlist.
+define synthesize_patch
+	mkdir -p $(dir $(3))
+	$(GATESYN) --top $(2) $(addprefix --lib ,$(SLOW_LIBS)) --same-polarity \
+	    $(addprefix --dont-use ,$(shell $(PYTHON) scripts/spare_mix.py --mix flow/spare_mix.tcl --dont-use $(SLOW_LIBS))) \
+	    -o $(3) $(1) > $(dir $(3))synth.log 2>&1 || { tail -20 $(dir $(3))synth.log; exit 1; }
+	grep -h "FLOW-040" $(dir $(3))synth.log
+endef
