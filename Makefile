@@ -11,8 +11,17 @@ ifneq ($(GRADE),850)
 include flow/grade_$(GRADE).mk
 endif
 
-# A grade's sign-off runs write into its own build folder.
-signoff_out = $(if $(filter-out 850,$(GRADE)),--out $(BUILD)/signoff/$(1))
+# BASES
+# Releases 1.0 to 1.2 are base A. Base B (make BASE=b) reads flow/base_b.mk:
+# the 850 MHz design on register map revision 02 with spare cells, in a build
+# folder, sources and sign-off configurations of its own.
+BASE :=
+ifneq ($(BASE),)
+include flow/base_$(BASE).mk
+endif
+
+# A grade's or base's sign-off runs write into its own build folder.
+signoff_out = $(if $(filter-out build,$(BUILD)),--out $(BUILD)/signoff/$(1))
 
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -247,9 +256,11 @@ $(PICTURE_DIR)/msd_top_floorplan.png: $(BUILD)/msd_top/final.def scripts/floorpl
 
 # ECOS
 # Each ECO of the released design keeps its patches, layout script and rules
-# in a folder of its own under eco/, and adds its name to ECOS.
+# in a folder of its own under eco/, and adds its name to ECOS. ECO 1 is
+# base A's, ECO 2 base B's.
 ECOS :=
-include $(sort $(wildcard eco/*/eco.mk))
+ECO_NAMES ?= eco1
+include $(foreach eco,$(ECO_NAMES),eco/$(eco)/eco.mk)
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, each level's whole sign-off run,

@@ -52,17 +52,27 @@ class Results:
 
 
 # THRESHOLD FLAVORS
+# The share is taken over the design's cells, with the spare cells counted
+# apart.
+def spares_apart(facts):
+    if not facts["spare_cells"]:
+        return ""
+    return f"; {facts['spare_cells']} spare cells apart, {facts['spare_slvt_cells']} of them SLVT"
+
+
 def slvt_share(results, tile, top, tiles):
     for level, facts in (("msd_tile", tile), ("msd_top", top)):
         share = facts["slvt_cells"] / facts["cells"]
         results.add(f"slvt_{level}", share <= SLVT_SHARE_LIMIT,
                     f"{facts['slvt_cells']} of {facts['cells']} cells SLVT ({100 * share:.1f}%, at most "
-                    f"{100 * SLVT_SHARE_LIMIT:.0f}%) in {facts['def']}")
+                    f"{100 * SLVT_SHARE_LIMIT:.0f}%) in {facts['def']}{spares_apart(facts)}")
     slvt = tiles * tile["slvt_cells"] + top["slvt_cells"]
     cells = tiles * tile["cells"] + top["cells"]
     share = slvt / cells
+    spares = {"spare_cells": tiles * tile["spare_cells"] + top["spare_cells"],
+              "spare_slvt_cells": tiles * tile["spare_slvt_cells"] + top["spare_slvt_cells"]}
     results.add("slvt_all", share <= SLVT_SHARE_LIMIT,
-                f"{slvt} of {cells} cells SLVT over {tiles} tiles and the top ({100 * share:.1f}%)")
+                f"{slvt} of {cells} cells SLVT over {tiles} tiles and the top ({100 * share:.1f}%){spares_apart(spares)}")
 
 
 # UTILIZATION
@@ -222,10 +232,12 @@ def loop(results, timing, sdc_files):
 # output cone reaches. Where the cone reaches several units it counts to the
 # nearest, and where it reaches none (a gate before a tile pin or a port) to
 # the unit that drives it. The layout names the cells that it adds by their
-# step.
+# step. Spare gates, spare flops and tie cells (spare_*) are counted apart
+# from the design's cells, and no cone passes through them.
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
 SEQUENTIAL = re.compile(r"(DFF|SDF|ICG|DHL|DLL|ASYNC)")
 CLOCK_GATE = re.compile(r"ICG")
+SPARE = re.compile(r"spare_\d+_")
 UNATTRIBUTED = "unattributed"
 
 
@@ -335,6 +347,8 @@ def cell_kinds(cells, lefs, level_plan, source):
             kinds[name] = ("macro", unit)
         elif lef["class"].startswith(PHYSICAL_CLASSES) or master.startswith(("DECAP", "FILLER")):
             kinds[name] = ("tap" if lef["class"] == "CORE WELLTAP" else "fill", None)
+        elif SPARE.match(name):
+            kinds[name] = ("spare", "tie" if name.endswith("_tie") else "flop" if SEQUENTIAL.match(master) else "gate")
         elif SEQUENTIAL.match(master):
             if unit is None:
                 unknown.append(name)
@@ -445,12 +459,14 @@ def attribute(cells, nets, lefs, kinds, level_plan):
 
 
 def count_cells(cells, nets, lefs, level_plan, source):
-    """Registers and gates of each unit, and the cells of each layout class.
-    Clock gates count to the clock tree, and taps and fill to nothing."""
+    """Registers and gates of each unit, the cells of each layout class and
+    the spares by kind. Clock gates count to the clock tree, and taps and fill
+    to nothing."""
     kinds = cell_kinds(cells, lefs, level_plan, source)
     units = attribute(cells, nets, lefs, kinds, level_plan)
     counts = Counter()
     registers = Counter()
+    spares = Counter()
     for name, (kind, unit) in kinds.items():
         if kind == "register" and CLOCK_GATE.match(cells[name]):
             counts["clock_tree"] += 1
@@ -463,7 +479,9 @@ def count_cells(cells, nets, lefs, level_plan, source):
             counts[unit] += 1
         elif kind == "tap":
             counts["taps"] += 1
-    return counts, registers
+        elif kind == "spare":
+            spares[unit] += 1
+    return counts, registers, spares
 
 
 def within_tolerance(count, planned, tolerance):
@@ -474,13 +492,22 @@ def cell_counts(results, plan, layouts, netlists, lefs, tiles, facts):
     checks = []
     table = [f"{'level':<9}{'unit or class':<18}{'registers':>10}{'synthesized':>12}{'placed':>9}{'planned':>16}"]
     placed = {}
+    spare_cells = {}
     for level, level_plan in plan["levels"].items():
-        counts, registers = count_cells(*read_def_cells(layouts[level]), lefs, level_plan, layouts[level])
-        synthesized, _ = count_cells(*read_netlist_cells(netlists[level], level), lefs, level_plan, netlists[level])
+        counts, registers, spares = count_cells(*read_def_cells(layouts[level]), lefs, level_plan, layouts[level])
+        synthesized, _, synthesized_spares = count_cells(*read_netlist_cells(netlists[level], level), lefs, level_plan,
+                                                         netlists[level])
         total = sum(count for name, count in counts.items() if name != "taps")
         if total != facts[level]["cells"]:
             raise CheckError(f"{level}: the classes hold {total} cells, the layout {facts[level]['cells']}")
+        if sum(spares.values()) != facts[level]["spare_cells"]:
+            raise CheckError(f"{level}: {sum(spares.values())} spare cells by name, the layout {facts[level]['spare_cells']}")
         placed[level] = total
+        spare_cells[level] = sum(spares.values())
+        spare_text = ""
+        if spare_cells[level]:
+            spare_text = (f"; {spare_cells[level]} spare cells apart ({spares['gate']} gates, {spares['flop']} flops, "
+                          f"{spares['tie']} tie cells)")
         tolerance = level_plan["tolerance"]
         for unit in level_plan["units"]:
             name = unit["unit"]
@@ -500,16 +527,22 @@ def cell_counts(results, plan, layouts, netlists, lefs, tiles, facts):
         low, high = level_plan["total"]["bounds"]
         table.append(f"{level:<9}{'total':<18}{sum(registers.values()):>10}"
                      f"{sum(synthesized.values()) - synthesized['taps']:>12}{total:>9}{f'{low} to {high}':>16}")
+        if spare_cells[level]:
+            table.append(f"{level:<9}{'spares apart':<18}{spares['flop']:>10}"
+                         f"{sum(synthesized_spares.values()):>12}{spare_cells[level]:>9}{'':>16}")
         checks.append((f"cells_{level}", low <= total <= high,
                        f"{total} placed cells ({counts['taps']} taps apart), planned {low} to {high}, "
                        f"{sum(synthesized.values()) - synthesized['taps']} synthesized; the specification's estimate "
-                       f"is {CELL_ESTIMATES[level]} ({total / CELL_ESTIMATES[level]:.2f})"))
+                       f"is {CELL_ESTIMATES[level]} ({total / CELL_ESTIMATES[level]:.2f}){spare_text}"))
     total = tiles * placed["msd_tile"] + placed["msd_top"]
     low, high = plan["total"]["bounds"]
+    spare_total = tiles * spare_cells["msd_tile"] + spare_cells["msd_top"]
     checks.append(("cells_total", low <= total <= high,
                    f"{tiles} x {placed['msd_tile']} + {placed['msd_top']} = {total} placed cells, planned {low} to "
                    f"{high}; the specification's estimate is {CELL_ESTIMATES['total']} "
-                   f"({total / CELL_ESTIMATES['total']:.2f})"))
+                   f"({total / CELL_ESTIMATES['total']:.2f})"
+                   + (f"; {tiles} x {spare_cells['msd_tile']} + {spare_cells['msd_top']} = {spare_total} spare cells apart"
+                      if spare_total else "")))
     for line in table:
         print(f"      {line}")
     for check in checks:

@@ -24,6 +24,14 @@ buffer_ports -inputs -outputs
 
 # PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# SPARE CELLS
+# A base whose settings give a spare plan places its clusters here, once the
+# design's cells have their places and before repair and legalization.
+if {[info exists spare_mix]} {
+    source $::env(FLOW_DIR)/../spares.tcl
+    insert_spares $reports/place_spares.txt
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -12,8 +12,8 @@ msd_top_CLOCKS := core_clk ring_clk
 
 # The tile is a block at this level, so its own files stay out of the top's
 # synthesis. The clock gate wrapper serves both levels.
-msd_top_RTL := $(shell $(PYTHON) -c 'import json; \
-    tile = set(json.load(open("designs/msd_tile.json"))["files"]) - {"rtl/clock_gate.sv"}; \
+msd_top_RTL := $(shell $(PYTHON) -c 'import json, os; \
+    tile = {f for f in json.load(open("$(msd_tile_DESIGN)"))["files"] if os.path.basename(f) != "clock_gate.sv"}; \
     print(" ".join(f for f in json.load(open("$(msd_top_DESIGN)"))["files"] if f not in tile))')
 
 # MACROS

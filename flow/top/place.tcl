@@ -31,6 +31,14 @@ insert_buffer -net $scan_enable_port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name
 
 # PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+
+# SPARE CELLS
+# A base whose settings give a spare plan places its clusters here, once the
+# design's cells have their places and before repair and legalization.
+if {[info exists spare_mix]} {
+    source $::env(FLOW_DIR)/../spares.tcl
+    insert_spares $reports/place_spares.txt
+}
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design

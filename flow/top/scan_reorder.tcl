@@ -101,7 +101,7 @@ proc trace_chain {first_net stop} {
 }
 
 # Buffers that drive nothing once a chain has left them, and nets without
-# loads, go.
+# loads, go. Spare buffers drive nothing by design and are kept.
 proc sweep_dead_buffers {} {
     set block [ord::get_db_block]
     set removed 0
@@ -109,7 +109,7 @@ proc sweep_dead_buffers {} {
     while {$again} {
         set again 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
             set output [$inst findITerm Y]
             set net [$output getNet]
             if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
