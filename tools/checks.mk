@@ -256,6 +256,12 @@ check-eco1-mutants: eco1-sources
 	$(PYTHON) scripts/eco_mutants.py --list eco/eco1/tests/mutants.toml --src $(BUILD)/eco1/src \
 	    --out $(BUILD)/eco1/mutants --sim "$(poppy_sim)"
 
+# ECO 2's, on base B (make BASE=b).
+.PHONY: check-eco2-mutants
+check-eco2-mutants: eco2-sources
+	$(PYTHON) scripts/eco_mutants.py --list eco/eco2/tests/mutants.toml --src $(ECO2_SRC) \
+	    --out $(ECO2)/mutants --sim "$(poppy_sim)"
+
 # PATH CLASSES
 # Worst setup slack at SS and worst hold slack at FF of each class of paths
 # (the loop, tile ports, tap broadcast, write bus, SRAM pins, reorder buffer,

@@ -35,13 +35,14 @@ HANDOFF_OBSTRUCTION_LAYERS := M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 HANDOFF_SUPPLY_LAYERS := M8 M9
 
 # The manifest names the commit and the register map revision (doc/interface.rst)
-# that the views implement.
+# that the views implement, and a base after the first (HANDOFF_BASE) its base.
 HANDOFF_REVISION ?= 01
 
 handoff: $(HANDOFF_VIEWS:%=$(HANDOFF)/%) $(HANDOFF)/reports/README.txt $(HANDOFF_WORK)/readback.pass
 	cd $(HANDOFF) && { \
 	    echo "commit $$(git -C $(CURDIR) rev-parse HEAD)$$(test -z "$$(git -C $(CURDIR) status --porcelain)" || echo -dirty)"; \
 	    echo "revision $(HANDOFF_REVISION)"; \
+	    $(if $(HANDOFF_BASE),echo "base $(HANDOFF_BASE)";) \
 	    find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum; \
 	} > MANIFEST
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF) $(HANDOFF_VIEWS)

@@ -12,6 +12,7 @@ LAYPNR_ALLOW :=
 # at every global route.
 $(BUILD)/msd_top/%: private LAYPNR_ALLOW = GRT-0041
 $(BUILD)/eco1/msd_top/%: private LAYPNR_ALLOW = GRT-0041
+$(BUILD)/eco2/msd_top/%: private LAYPNR_ALLOW = GRT-0041
 
 # A stage that every level runs alike has one script in flow/, which a level's
 # own script of the same name replaces, and an ECO's folder names its own
