@@ -95,20 +95,61 @@ h0 = 1.0 decides a clean channel without any write. BLOCKS and CFG_BLOCK wrap
 at 16 bits. All counters clear with the core reset. The RO status reads the
 core's last report, which is at most a few microseconds old.
 
-Two revisions of the register map are built. They differ only in ID and in
-what SAT_COUNT does at its end:
+Three revisions of the register map are built. They differ only in ID and in
+what SAT_COUNT does at its end and under the LMS freeze:
 
-========  ==================================  ==========  ==================================
-revision  built as                            ID          SAT_COUNT after 0xFFFF clips
-========  ==================================  ==========  ==================================
-01        release 1.0 and the 950 MHz grade   0x4D534401  wraps to 0 and counts on
-02        ECO 1 on either grade's top         0x4D534402  holds 0xFFFF until the core reset
-========  ==================================  ==========  ==================================
+========  ==================================  ==========  ==================================  ==========================
+revision  built as                            ID          SAT_COUNT after 0xFFFF clips        SAT_COUNT under CTRL bit 1
+========  ==================================  ==========  ==================================  ==========================
+01        release 1.0 and the 950 MHz grade   0x4D534401  wraps to 0 and counts on            counts on
+02        ECO 1 on either grade's top,        0x4D534402  holds 0xFFFF until the core reset   counts on
+          and base B
+03        ECO 2 on base B's top               0x4D534403  holds 0xFFFF until the core reset   reads 0, counts again
+                                                                                              from 0 once cleared
+========  ==================================  ==========  ==================================  ==========================
 
-In revision 02 a SAT_COUNT of 0xFFFF means that at least 65,535 updates
-clipped since the core reset, and software reads it as a clipping alarm. The
-byte at bits 7:0 of ID tells the revisions apart. Every other register, field,
-port, frame and timing is the same in both.
+In revisions 02 and 03 a SAT_COUNT of 0xFFFF means that at least 65,535
+updates clipped since the core reset (or, in 03, since the LMS freeze was last
+cleared), and software reads it as a clipping alarm. The byte at bits 7:0 of
+ID tells the revisions apart. Every other register, field, port, frame and
+timing is the same in all three.
+
+Revision 03 clears the count from the configuration's freeze, the copy of
+CTRL bit 1 that the core holds, and not from each block's freeze, which takes
+effect only when the block's own update comes 18 blocks later. Firmware
+re-arms the alarm by setting CTRL bit 1 and clearing it again, without a core
+reset:
+
+- While the core's copy of the freeze is set, SAT_COUNT is held at 0 in every
+  core cycle. An update that clips in the same cycle as the freeze takes
+  effect is not counted: the clear wins, and the count is 0.
+- The updates of blocks decided before the freeze still land while it is
+  set, and none of them is counted.
+- Once the freeze is cleared, the count starts from 0 and counts each clipped
+  update that lands after that cycle, up to 0xFFFF as in revision 02.
+
+A SAT_COUNT read frame whose first byte enters ``ring_in_data`` 14 or more
+``ring_clk`` cycles after the last byte of a CTRL write that sets bit 1 reads
+0, as long as that write's set is not held behind an earlier write's
+handshake. The bound adds up, with one cycle more than the two of each
+two-flop synchronizer for a metastable first stage, at a 10 ns ring clock and
+a 1.176 ns core clock:
+
+======================================================  ==============
+step                                                    at most
+======================================================  ==============
+the station's write strobe and the ring-side register   3 ring cycles
+the request's rise (send_start)                         1 ring cycle
+request into the core, take, freeze copy, count to 0    6 core cycles
+the status report in flight when the count cleared      8 ring + 8 core
+the next report taken in the ring domain                4 ring cycles
+the read frame's byte 3, which takes the report, less   -4 ring cycles
+======================================================  ==============
+
+That is 12 ring cycles and 14 core cycles (16.5 ns) after the request's
+rise: 14 ring cycles in all from the write's last byte. Behind an earlier
+write still in its handshake, the set waits for that handshake to end, at most
+8 ring and 8 core cycles more, which makes 23 ring cycles.
 
 Ring frames
 -----------

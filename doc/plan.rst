@@ -899,3 +899,170 @@ unclipped and frozen updates leave it at 0xFFFF, and checks that a core reset
 in mid-traffic clears it. It stands in the ECO configurations as an extra
 bench, so the mutants of the new logic meet it. The model's patched copy has
 a test of its own for the saturation.
+
+Base B and metal-only fixes
+---------------------------
+
+Base B is the 850 MHz design on register map revision 02, laid out again at
+both levels with spare cells, so that a fix after the next base tape-out can
+change metal and vias alone. It keeps the outline, floorplan, pins,
+constraints, settings and targets of release 1.0. The 950 MHz grade stays on
+the release 1.x base (base A).
+
+Sources of the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The files under ``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay those of
+revision 01, so that releases 1.0 to 1.2 rebuild from main with their
+recorded figures. Each later revision is a copy in the build folder with
+patches applied in order:
+
+========  =============================  ===================================
+revision  sources                        built by
+========  =============================  ===================================
+01        the files as committed         ``make``, ``make GRADE=950``
+02        01 with ``eco/eco1/*.patch``   ECO 1 (``build/eco1/src``) and base
+                                         B (``build/b/src``)
+03        02 with ``eco/eco2/*.patch``   ECO 2 (``build/b/eco2/src``)
+========  =============================  ===================================
+
+We keep patches rather than a second source tree because ECO 1's patches are
+already signed off on both grades, and a tree of its own for base B would
+have to be kept equal to them by hand. ``make BASE=b check-b-sources``
+rebuilds ECO 1's copy and requires base B's RTL and model to be byte for
+byte equal to it, which is the proof that base B is revision 02 as ECO 1
+builds it.
+
+Spare cells
+~~~~~~~~~~~
+
+Every cluster holds one mix of 17 spares and a tie cell:
+
+====================  =====  =============================================
+cell                  count  for
+====================  =====  =============================================
+INVx2                 2      polarity, a multiplexer's select
+BUFx4                 1      a long new wire or a net's new fanout
+NAND2x1, NOR2x1       2, 2   decodes and enables, any function in two levels
+AND2x2, OR2x2         2, 1   gating a register's next state, an enable
+AOI21x1, OAI21x1      1, 1   a hold or load term of a register
+AOI22x1               1      a two-way select, inverted
+AO22x1                1      with an inverter, the two-input multiplexer that
+                             the kit lacks
+XOR2x1, XNOR2x1       1, 1   a counter's sum bit, a compare bit
+SDFHx1                1      a pipeline stage or a new state bit
+TIELOx1               1      holds the cluster's inputs low
+====================  =====  =============================================
+
+The mix comes from ECO 1's cones and from the fixes that this design is most
+likely to need. ECO 1 copied 76 gates and 17 inverters: a quarter of them
+inverters, about a third AND-type gates (AND2 to AND5) and most of the rest
+AND-OR and OR-AND gates of two and three levels, which NAND2, NOR2, AND2 and
+the AOI/OAI cells rebuild. A counter's fix takes XOR or XNOR and AND gates, a
+compare XNOR gates and a NAND/NOR tree, a read multiplexer AO22 or AOI22
+with an inverter, and a pipeline stage a flop and a buffer. A cluster is
+2.1 um2.
+
+Each level is covered by one rule, the same at both levels and blind to any
+fix: the core's bounding box is cut into the fewest columns and rows no wider
+than the level's pitch, and one cluster stands at the centre of each cell of
+that lattice. A centre on a macro or off the rows moves to the nearest free
+place within half a pitch (outside a 2 um halo of every macro), and a cluster
+that would stand within half a pitch of an earlier one is left out. A cluster
+joins the group of the region it stands in, so that legalization keeps it
+together. The clusters are placed after the timing-driven global placement and
+before repair and legalization (``flow/spares.tcl``).
+
+=============================  =================  ====================
+figure                         tile               top
+=============================  =================  ====================
+lattice pitch                  18 um              47 um
+lattice                        3 x 5              10 x 8
+clusters                       15                 64 (62 moved, 16 left out)
+spares and tie cells           270                1,152
+share of the placed cells      1.86%              2.79%
+worst register to a cluster    14.5 um            47.4 um
+target                         20 um, 1% to 3%    50 um, 1% to 3%
+=============================  =================  ====================
+
+The pitches follow from the reach: with a lattice cell of p by p, a point is
+at most p from its centre (Manhattan), and legalization spreads a cluster by
+about 2 um. The tile's 18 um leaves 5 um to its 20 um target. At the top the
+moved centres make the bound looser: in a trial of the rule on the release's
+routed top, 50 um gave 48.0 um and 55 um gave 51.3 um, so 47 um was taken to
+leave room for legalization. The tile's
+starting utilization stays 56% on the design's own cells, and its spares add
+0.96 points (31.5 um2 of 3,269 um2). Every cell figure in the reports counts
+the spares apart from the design's cells, so the comparison with the size
+estimates is unchanged. The figures above are base B's routed layouts
+(``make BASE=b check-spares``); at placement the top's share reads 3.30%,
+since the tree and the hold buffers are not yet in.
+
+Every input of a spare is on its cluster's tie net, the flop's D, SI and SE
+too, and every output is open. The gates, tie cells and tie nets are
+dont_touch, so no repair sizes, buffers or removes them. The flops are left
+free because the tree builder stops at a dont_touch sink. A spare flop is
+clocked from the core clock's port net before the tree is built, so that the
+tree reaches it and a fix that uses it changes no clock net. It stays out of
+the scan chains: a chain through an unused spare would shift a bit that
+captures a constant, and a fix that needs a new register is rarer in this
+design than one of combinational logic (ECO 1 and ECO 2 add none). A used
+spare flop is therefore not scanned, which a fix that takes one must list.
+The ring domain has no spare flop of its own clock, so a new ring-side state
+bit would need a base change.
+
+ECO 2: register map revision 03
+-------------------------------
+
+While CTRL bit 1 (LMS freeze) is set, SAT_COUNT reads 0, and once the freeze
+is cleared it counts clipped updates from 0 again, so that firmware can
+re-arm the clipping alarm without a core reset. ID reads 0x4D534403. The
+clear follows the configuration's freeze (``u_scheduler.freeze_q``, the LMS
+unit's ``block_freeze``), not each block's, which takes effect only 18 blocks
+later at the block's own update: with the configuration's freeze the bound on
+the read that ``doc/interface.rst`` gives is set by the two handshakes alone.
+No port, register, flop or crossing is added.
+
+Rule
+~~~~
+
+- Base B's RTL and scripts stay as they are. The RTL, model and bench changes
+  are patches in ``eco/eco2/`` applied to a copy of base B's sources. The
+  patched RTL is synthesized with base B's settings, and that netlist is the
+  one the ECO's layout is proved equal to.
+- The fix is a rectification at the data inputs of the registers that change
+  (``eco/eco2/patch.v``, bound to base B's netlist by
+  ``eco/eco2/patch.json``): each bit of ``u_lms.st_sat_count`` takes its old
+  next state AND the inverted freeze, and bit 0 of
+  ``u_ring_station.ring_out_data`` takes its old next state OR a decode of
+  byte 3 of a read frame of address 0x00.
+- The rectification is synthesized onto the spare mix alone, and each of its
+  gates takes the nearest free spare of its own cell on base B's routed top,
+  the gate nearest a spare first (``scripts/eco_spares.py``). A register
+  output may be taken from any buffer of its tree. Before layout the patched
+  netlist is simulated against the new netlist from the same random states at
+  every register, clock gate and macro input, and sign-off's equivalence
+  check is the proof.
+- No cell is added, removed or moved. Only the spares' inputs and outputs and
+  the registers' data pins are rewired, and only the nets that gain or lose a
+  pin are routed again.
+- Only metal and vias change: the changed nets are routed on M2 to M5 (M1 at
+  the pins), with every other net's wires held as fixed shapes, and V5, M6,
+  V6, M7, V7, M8, V8 and M9 stay as in base B. The tile is not touched.
+
+Estimate and targets
+~~~~~~~~~~~~~~~~~~~~
+
+The patch synthesizes to 30 gates (25 AND2, 3 NOR2, 1 NAND2, 1 OR2): 16 for
+SAT_COUNT and 14 for the ID bit. The mix has two AND2 a cluster, so the
+AND2 gates take clusters up to about 120 um from their registers. The patch
+report counts 75 nets that are new, gain or lose a pin, or are tie nets that
+lose one: the estimate of nets rerouted.
+
+=================  ========================  ========
+figure             bound                     value
+=================  ========================  ========
+``cells_added``    0                         0
+``cells_moved``    0                         0
+``nets_rerouted``  twice the patch's 75      150
+=================  ========================  ========

@@ -22,6 +22,7 @@ msd_top_GRADE_SETTINGS := flow/top/base_b.tcl
 PICTURE_DIR := runs/b
 ECO_NAMES := eco2
 BASE_CHECKS := check-spares
+HANDOFF_BASE := B
 
 # The spare plan enters at placement.
 $(BUILD)/msd_tile/stamps/place $(BUILD)/msd_top/stamps/place: flow/spares.tcl flow/spare_mix.tcl
