@@ -6,6 +6,11 @@ ECO2 := $(BUILD)/eco2
 ECO2_SRC := $(ECO2)/src
 ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
 
+# The changed nets are routed on M2 to M5, and every layer from V5 up stays
+# as in base B.
+ECO2_BOTTOM_LAYER := M2
+ECO2_TOP_LAYER := M5
+
 # PATCHED SOURCES
 $(ECO2_SRC)/done: $(ECO2)/stamps/src
 	rm -rf $(ECO2_SRC)
@@ -62,15 +67,36 @@ $(ECO2)/stamps/patch_synth: eco/eco2/patch.v flow/spare_mix.tcl scripts/spare_mi
 
 $(BUILD)/msd_top/final.v: $(BUILD)/msd_top/final.odb ;
 
+# The base's setup slack at the changed registers, so that the least slack
+# gets the nearest spares.
+ECO2_REGISTERS := u_lms.st_sat_count* u_ring_station.ring_out_data*
+
+define eco2_base_slack
+	mkdir -p $(ECO2)/msd_top/reports $(ECO2)/msd_top/logs
+	env ODB_FILE=$(BUILD)/msd_top/final.odb LIBS="$(msd_top_SLOW_LIBS)" SDC_FILE=$(BUILD)/msd_top/references/func_slow.sdc \
+	    SPEF_FILE=$(BUILD)/msd_top/final.spef PATTERNS="$(ECO2_REGISTERS)" OUTPUT=$(ECO2)/msd_top/reports/base_slack.txt \
+	    $(laypnr_check) scripts/register_slack.tcl > $(ECO2)/msd_top/logs/base_slack.log 2>&1 \
+	    || { tail -20 $(ECO2)/msd_top/logs/base_slack.log; exit 1; }
+endef
+
+$(ECO2)/msd_top/reports/base_slack.txt: $(ECO2)/msd_top/stamps/base_slack
+	$(eco2_base_slack)
+
+$(ECO2)/msd_top/stamps/base_slack: $(BUILD)/msd_top/final.odb $(BUILD)/msd_top/final.spef $(BUILD)/msd_top/references/done \
+    scripts/register_slack.tcl FORCE
+	$(call stamp,$(eco2_base_slack))
+
 ECO2_PATCH_COMMAND = $(PYTHON) scripts/eco_spares.py --patch-netlist $(ECO2)/patch/eco2_patch.v --binding eco/eco2/patch.json \
     --base $(BUILD)/msd_top/final.v --def $(BUILD)/msd_top/final.def --new $(ECO2)/msd_top/synth.v \
-    --liberty $(msd_top_SLOW_LIBS) --prefix eco2_ --patch $(ECO2)/msd_top/patch.tcl --report $(ECO2)/msd_top/reports/patch.txt
+    --liberty $(msd_top_SLOW_LIBS) --prefix eco2_ --top-layer $(ECO2_TOP_LAYER) \
+    --inverter INVx2_ASAP7_75t_L --buffer BUFx4_ASAP7_75t_L --slack $(ECO2)/msd_top/reports/base_slack.txt --patch $(ECO2)/msd_top/patch.tcl --report $(ECO2)/msd_top/reports/patch.txt
 
 $(ECO2)/msd_top/patch.tcl: $(ECO2)/msd_top/stamps/patch
 	mkdir -p $(ECO2)/msd_top/reports
 	$(ECO2_PATCH_COMMAND)
 
 $(ECO2)/msd_top/stamps/patch: $(ECO2)/patch/eco2_patch.v eco/eco2/patch.json $(ECO2)/msd_top/synth.v $(BUILD)/msd_top/final.v \
+    $(ECO2)/msd_top/reports/base_slack.txt \
     $(BUILD)/msd_top/final.def scripts/eco_spares.py scripts/eco_cones.py FORCE
 	$(call stamp,$(ECO2_PATCH_COMMAND))
 
@@ -84,9 +110,6 @@ eco2-patch: $(ECO2)/msd_top/patch.tcl
 # (flow/eco_route.tcl), and their wiring is spliced back into the edited DEF.
 # The ECO's eco stage reads the result, and the top's final stage follows it
 # in the ECO's folder.
-ECO2_BOTTOM_LAYER := M2
-ECO2_TOP_LAYER := M5
-
 define eco2_edit
 	mkdir -p $(ECO2)/msd_top/logs $(ECO2)/msd_top/reports
 	env THREADS=$(THREADS) RESULT_DIR=$(ECO2)/msd_top REPORT_DIR=$(ECO2)/msd_top/reports ECO_BASE=$(BUILD)/msd_top \
@@ -108,6 +131,10 @@ define eco2_route
 	    || { tail -20 $(ECO2)/msd_top/logs/eco_route.log; exit 1; }
 	$(PYTHON) scripts/def_splice.py $(ECO2)/msd_top/patched.def $(ECO2)/msd_top/routed.def $(ECO2)/msd_top/eco_nets.txt \
 	    -o $(ECO2)/msd_top/spliced.def
+	$(PYTHON) scripts/def_held_check.py $(BUILD)/msd_top/final.def $(ECO2)/msd_top/spliced.def --tech-lef $(TECH_LEF) \
+	    --nets $(ECO2)/msd_top/eco_nets.txt --from-layer V5 > $(ECO2)/msd_top/reports/held_check.txt \
+	    || { tail -20 $(ECO2)/msd_top/reports/held_check.txt; exit 1; }
+	tail -3 $(ECO2)/msd_top/reports/held_check.txt
 endef
 
 $(ECO2)/msd_top/spliced.def: $(ECO2)/msd_top/stamps/route_held

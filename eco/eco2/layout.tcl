@@ -31,7 +31,6 @@ foreach net [$block getNets] {
         $net setDoNotTouch 1
     }
 }
-global_connect
 
 # TIMING
 # Base B's own report is the timing before the ECO.

@@ -18,10 +18,16 @@ module eco2_patch (
 
   // ID BIT 0 IN BYTE 3 OF A READ FRAME
   // The inputs are the registers' inverted outputs, so byte 3 is 3'b100 and
-  // address 0x00 is 8'hFF here.
+  // address 0x00 is 8'hFF here. The address decode and the frame's byte 3 of
+  // a read are kept as nets of their own, since the base's read multiplexer
+  // and output stage have both.
+  (* keep *) logic address_zero;
+  (* keep *) logic read_byte3;
   logic id_byte;
 
-  assign id_byte = !byte_valid_n && !answering_n && !reading_n && byte_index_n == 3'b100 && address_n == 8'hFF;
-  assign out_d   = out_next | id_byte;
+  assign address_zero = address_n == 8'hFF;
+  assign read_byte3   = !byte_valid_n && !answering_n && !reading_n && byte_index_n == 3'b100;
+  assign id_byte      = address_zero && read_byte3;
+  assign out_d        = out_next | id_byte;
 
 endmodule
