@@ -23,6 +23,7 @@ PICTURE_DIR := runs/b
 ECO_NAMES := eco2
 BASE_CHECKS := check-spares
 HANDOFF_BASE := B
+HANDOFF_REVISION := 02
 
 # The spare plan enters at placement.
 $(BUILD)/msd_tile/stamps/place $(BUILD)/msd_top/stamps/place: flow/spares.tcl flow/spare_mix.tcl
@@ -53,3 +54,15 @@ check-b-sources: $(B_SRC)/done
 	diff -r build/eco1/src/model $(B_SRC)/model
 	@echo "base B sources: rtl and model equal to ECO 1's revision 02"
 .PHONY: check-b-sources
+
+# PICTURES
+# Spare clusters on each level's routed layout, for runs/b (make BASE=b
+# spare-pictures).
+.PHONY: spare-pictures
+spare-pictures: $(PICTURE_DIR)/msd_tile_spares.png $(PICTURE_DIR)/msd_top_spares.png
+
+$(PICTURE_DIR)/%_spares.png: $(BUILD)/%/final.gds $(BUILD)/%/final.def scripts/spare_picture.py
+	env GDS_FILE=$< DEF_FILE=$(BUILD)/$*/final.def LEF_FILES="$(if $(filter msd_top,$*),$(msd_top_CELL_LEFS),$(CELL_LEFS))" \
+	    MODE=spares PICTURE_FILE=$@ PICTURE_SIZE="$(PICTURE_SIZE_$*)" TITLE="$* spare cells, base B" \
+	    QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spare_picture.py > $(BUILD)/$*/logs/spare_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/spare_picture.log; exit 1; }

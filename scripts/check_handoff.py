@@ -6,6 +6,7 @@ import sys
 
 COMMIT = re.compile(r"^commit [0-9a-f]{40}(-dirty)?$")
 REVISION = re.compile(r"^revision [0-9]{2}$")
+BASE = re.compile(r"^base [A-Z]$")
 ENTRY = re.compile(r"^([0-9a-f]{64})  (\S.*)$")
 SOURCE = re.compile(r"\bsource\b")
 BUDGET_NOTE = "# The port budgets count from the mean clock arrival"
@@ -137,7 +138,9 @@ def main():
             faults.append("MANIFEST does not begin with the commit it was built from")
         if len(lines) < 2 or not REVISION.match(lines[1]):
             faults.append("MANIFEST does not name the register map revision on its second line")
-        for number, line in enumerate(lines[2:], 3):
+        # A base after the first is named on the third line.
+        first_entry = 3 if len(lines) > 2 and BASE.match(lines[2]) else 2
+        for number, line in enumerate(lines[first_entry:], first_entry + 1):
             match = ENTRY.match(line)
             if not match:
                 faults.append(f"MANIFEST:{number}: unread line")

@@ -6,6 +6,7 @@ import sys
 from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
+SPARE_FLOP = re.compile(r"^(spare_\d+)_sdfh\w*_\d+$")
 BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 
@@ -290,6 +291,22 @@ def trace(design, start_net, blocks_chains, end_port):
             raise NetlistError(f"chain to {end_port}: {name} drives no net")
 
 
+# A base's unused spare flops stay out of the chains, with data, scan data and
+# scan enable on their cluster's tie net. Any other flop, a used spare too,
+# must be on a chain.
+def unused_spares(module, names):
+    spares = []
+    for name in sorted(names):
+        match = SPARE_FLOP.match(name)
+        if not match:
+            continue
+        tie = [f"{match.group(1)}_low"]
+        connections = module.instances[name][1]
+        if all(connections.get(pin) == tie for pin in ("D", "SI", "SE")):
+            spares.append(name)
+    return spares
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--models", action="append", required=True, help="cell models, for pin directions")
@@ -314,8 +331,10 @@ def main():
                 design = Design(module, directions, {})
                 length, inverted, flops = trace(design, "scan_in", {}, "scan_out")
                 all_flops = [instance for instance, (master, _) in module.instances.items() if SCAN_FLOP.match(master)]
-                if len(all_flops) != length:
-                    raise NetlistError(f"{name}: the chain holds {length} of {len(all_flops)} scan flops")
+                spares = unused_spares(module, set(all_flops) - set(flops))
+                if len(all_flops) - len(spares) != length:
+                    raise NetlistError(f"{name}: the chain holds {length} of {len(all_flops) - len(spares)} scan flops"
+                                       f" ({len(spares)} unused spare flops apart)")
                 blocks[name] = module.ports
                 block_chains[name] = (length, inverted)
                 print(f"scan chains: block {name}, one chain of {length} flops, {'inverting' if inverted else 'not inverting'}")
@@ -347,6 +366,10 @@ def main():
                   f"{'inverting' if inverted else 'not inverting'}")
         own_flops = [name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)]
         missing = sorted(set(own_flops) - on_chains)
+        spares = unused_spares(module, missing)
+        missing = [name for name in missing if name not in spares]
+        if spares:
+            print(f"scan chains: {len(spares)} unused spare flops of {arguments.design} on no chain, tied to their clusters")
         if missing:
             raise NetlistError(f"{len(missing)} scan flops of {arguments.design} on no chain, the first {missing[0]}")
     except (NetlistError, OSError) as error:

@@ -208,3 +208,15 @@ handoff-eco2: handoff eco2-view
 
 check-arcs-eco2: eco2-view
 	$(ECO2_VIEW_MAKE) check-arcs
+
+# PICTURE
+# Base B's top with the spares that the ECO used, for runs/b (make BASE=b
+# eco2-picture).
+$(PICTURE_DIR)/eco2_spares_used.png: $(ECO2)/msd_top/final.gds $(ECO2)/msd_top/final.def $(BUILD)/msd_top/final.def scripts/spare_picture.py
+	env GDS_FILE=$(ECO2)/msd_top/final.gds DEF_FILE=$(ECO2)/msd_top/final.def BASE_DEF=$(BUILD)/msd_top/final.def \
+	    LEF_FILES="$(msd_top_CELL_LEFS)" MODE=used PICTURE_FILE=$@ PICTURE_SIZE="$(PICTURE_SIZE_msd_top)" TITLE="ECO 2 spares used, msd_top" \
+	    QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spare_picture.py > $(ECO2)/msd_top/logs/spare_picture.log 2>&1 \
+	    || { tail -20 $(ECO2)/msd_top/logs/spare_picture.log; exit 1; }
+
+eco2-picture: $(PICTURE_DIR)/eco2_spares_used.png
+.PHONY: eco2-picture

@@ -74,8 +74,7 @@
       "+test=reset_min",
       "+test=reset_phase",
       "+test=ring",
-      "+test=late_config",
-      "+test=freeze_clear"
+      "+test=late_config"
     ]
   },
   "spec": "doc/plan.rst",

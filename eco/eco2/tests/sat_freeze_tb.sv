@@ -82,11 +82,10 @@ module sat_freeze_tb;
   int errors = 0;
 
   task automatic finish_run();
-    if (errors == 0) begin
+    if (errors == 0)
       $display("BENCH PASS");
-      $finish;
-    end
-    $display("BENCH FAIL: %0d errors", errors);
+    else
+      $display("BENCH FAIL: %0d errors", errors);
     $finish;
   endtask
 

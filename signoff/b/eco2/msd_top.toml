@@ -96,3 +96,11 @@ top = "sat_freeze_tb"
 files = ["eco/eco2/tests/sat_freeze_tb.sv", "build/b/eco2/src/tb/models/ICGx1_ASAP7_75t_L.sv"]
 plusargs = [""]
 
+# The freeze's clear seen from the ring, in the top bench's patched copy. The
+# design file's bench already runs twelve tests.
+[[extra_bench]]
+top = "msd_top_tb"
+files = ["build/b/eco2/src/tb/models/ICGx1_ASAP7_75t_L.sv", "build/b/eco2/src/tb/models/fakeram_256x128.v",
+    "build/b/eco2/src/tb/models/fakeram_256x64.v", "build/b/eco2/src/tb/ring_driver.sv", "build/b/eco2/src/tb/msd_top_tb.sv"]
+plusargs = ["+test=freeze_clear"]
+
