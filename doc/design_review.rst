@@ -328,3 +328,109 @@ so it had no architecture review. These findings come from its runs
      - moderate
      - ``eco/eco1/tests/mutants.toml`` lists eight one-line mutants of the changed lines (the SAT_COUNT limit, its hold, its clip condition, and both changed bits of ID), and ``make check-eco1-mutants`` runs each on the bench named, after the unmutated benches pass.
      - ``make check-eco1-mutants`` in the landing check: 8 of 8 killed
+
+Base B and ECO 2
+----------------
+
+Before base B's layouts were signed off, its spare plan and ECO 2's rule
+went to a reviewer who had no part in them and had only the requirements,
+the architecture and the plan's two sections (spare cells, ECO 2) with the
+interface's revision 03 text. The reviewer worked the cases by hand from the
+kit's Liberty, LEF and wire settings and ran no tool. The first layouts of
+base B had run as trials; every fix below that changes a layout is in the
+signed-off one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With two AND2 a cluster, the 16 SAT_COUNT gates take clusters up to 120 um away, and the freeze net reaches 16 pins with no buffer. The first routed trial missed setup at SS by 46 ps, and the second, with the clear on the counter's data inputs, by 80 ps (``u_lms.st_sat_count[15]``).
+     - serious
+     - The patch takes base nets where it can. The clear moves onto the reset tree of the counter's last gates where that tree is buffered and stays below M6 (7 of 16 bits, one gate each for the shared net). The freeze tap gets a spare buffer. The data-side gates of the registers with least base slack take the nearest spares.
+     - ECO 2's eco stage and its sign-off: setup +43.4 ps at SS
+   * - S2
+     - ECO 1 on base B's spares would need 130 to 160 spares, and one AOI21, one OAI21 and two inverters a cluster spread it over about 15 clusters, up to 165 um away.
+     - moderate
+     - Open. The mix stays as fixed before ECO 2's patch. A later base may add a denser lattice over regions W and S.
+     - none; listed as a weak point
+   * - S3
+     - A clear at each flop's data input takes 16 gates where the counter's shared reset term would take one.
+     - moderate
+     - The clear moves onto a shared controlling input of the last gates where one exists (see S1). The count's flops are clocked from the tree, not through a clock gate.
+     - sign-off ``equiv``; ``sat_freeze_tb``
+   * - S4
+     - A used spare flop is not scanned, and it has no reset, so a new state bit is X after reset.
+     - moderate
+     - Open. A fix that takes a spare flop must put its reset term into the flop's data input and list the flop as unscanned. ECO 2 takes none.
+     - ``make checks`` on an ECO netlist (four-state reset)
+   * - S5
+     - A spare flop on the ungated root keeps capturing while a clock gate beside it is closed, and its clock comes earlier than a gated one.
+     - moderate
+     - Open. A fix that takes one must build its enable into the data input and check hold at FF.
+     - ECO sign-off hold at FF
+   * - S6
+     - 79 always-clocked spare flops add sinks to the trees and a little power.
+     - minor
+     - Measured: base B's sign-off figures against release 1.0's.
+     - ``runs/18-base-b.rst``
+   * - S7
+     - No spare flop runs on the ring clock, and both ECOs changed the ring station.
+     - moderate
+     - Open. A ring-side state bit would need a base change.
+     - none; listed as a weak point
+   * - S8
+     - Spare flops are not dont_touch, so a repair could resize them.
+     - minor
+     - The spare check requires every cluster's exact mix, cells included, so a resized spare fails it. All spares are LVT.
+     - ``make BASE=b check-spares``
+   * - S9
+     - A changed net that runs on M6 or M7 cannot be routed again without changing V5 and up. On base B's top four of the first patch's nets did (the freeze flop's output, two address bits and the ring output's data net).
+     - moderate
+     - Taps are taken only from nets below M6, from the register's buffer and inverter tree; the ring output's rectification moves behind the inverter that drives the data net; the patch fails before layout if a net to be routed again runs above M5. ``scripts/def_held_check.py`` compares every other net and every layer from V5 up with the base.
+     - held check PASS; sign-off ``frozen``
+   * - S10
+     - Inside a full cluster with every other wire held, a spare's pin might have no access point (DRT-1231).
+     - moderate
+     - Not seen: the router reached every pin. The bound on ``nets_rerouted`` is twice the patch's count.
+     - ECO 2's route report
+   * - S11
+     - A DEF streamed from another folder loses its vias, and a tie-net stub left on a used input shorts it.
+     - minor
+     - The GDS is streamed from the ECO's final DEF in its own folder; tie nets are routed again with the changed nets.
+     - sign-off ``lvs`` and ``drc`` of ECO 2
+   * - S12
+     - A set and clear one frame apart holds the freeze for about 68 core cycles, so updates of blocks decided before it count after the clear, which the text denied.
+     - moderate
+     - The interface states the rule by landing cycle and gives firmware's minimum hold of 100 ring cycles.
+     - ``doc/interface.rst``; ``sat_freeze_tb``
+   * - S13
+     - A clear written while the set is still in its handshake merges with it, and the core never sees the freeze.
+     - moderate
+     - The interface tells firmware to clear the bit only after SAT_COUNT reads 0.
+     - ``doc/interface.rst``; the top test ``freeze_clear`` reads 0 before it clears
+   * - S14
+     - The 23-cycle bound counted the request's rise twice, and both bounds round up.
+     - minor
+     - Both are given as upper bounds, with 7 ring and 8 core cycles for the earlier handshake.
+     - ``doc/interface.rst``; the top test reads at the 14-cycle bound and sweeps 6 to 14
+   * - S15
+     - The clear's source was named two ways, and whether it loads only at a block start was unstated.
+     - moderate
+     - The interface names the freeze register and says that it follows the core's copy every cycle.
+     - ``doc/interface.rst``
+   * - S16
+     - The top's share reads 3.30% at placement, over the 3% target, and the text said the tile's lattice leaves 5 um.
+     - minor
+     - The share and reach are those of the routed layouts, which the check reads; the plan gives both stages.
+     - ``make BASE=b check-spares``
+   * - S17
+     - With only a tie-low cell, AND and NAND spares cannot be cut down to fewer inputs.
+     - minor
+     - Open; a later base may add a tie-high cell to each cluster.
+     - none; listed as a weak point

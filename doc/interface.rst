@@ -114,42 +114,55 @@ cleared), and software reads it as a clipping alarm. The byte at bits 7:0 of
 ID tells the revisions apart. Every other register, field, port, frame and
 timing is the same in all three.
 
-Revision 03 clears the count from the configuration's freeze, the copy of
-CTRL bit 1 that the core holds, and not from each block's freeze, which takes
-effect only when the block's own update comes 18 blocks later. Firmware
-re-arms the alarm by setting CTRL bit 1 and clearing it again, without a core
-reset:
+Revision 03 clears the count from the configuration's freeze and not from
+each block's. The core's copy of CTRL bit 1 loads when the handshake delivers
+a set, and the scheduler's freeze register (``u_scheduler.freeze_q``, the LMS
+unit's ``block_freeze``) follows it in the next core cycle, with or without a
+block start. Each block's own freeze takes effect only at that block's update,
+which lands about 650 core cycles (77 ring cycles) after its start decision. The count
+follows one rule, by the cycle in which an update lands:
 
-- While the core's copy of the freeze is set, SAT_COUNT is held at 0 in every
-  core cycle. An update that clips in the same cycle as the freeze takes
-  effect is not counted: the clear wins, and the count is 0.
-- The updates of blocks decided before the freeze still land while it is
-  set, and none of them is counted.
-- Once the freeze is cleared, the count starts from 0 and counts each clipped
-  update that lands after that cycle, up to 0xFFFF as in revision 02.
+- While the freeze register is set, SAT_COUNT is held at 0 in every core
+  cycle, and no update counts. An update that clips in the cycle that the
+  freeze takes effect is not counted: the clear wins.
+- An update that lands while the freeze register is clear counts if it
+  clips, whenever its block was decided, up to 0xFFFF as in revision 02.
+  Frozen blocks keep their taps and never clip.
+
+Firmware re-arms the clipping alarm without a core reset by setting CTRL bit
+1, waiting until SAT_COUNT reads 0, and clearing the bit again. The read of 0
+shows that the set has reached the core, since a clear written while the set
+is still in its handshake merges with it, and the core then never sees the
+freeze. Updates of blocks decided before the freeze that land after the clear
+are counted. To count only blocks decided after the clear, the freeze must
+stay set for at least 100 ring cycles, which covers the time from a block's
+start decision to its update. A status read takes the whole report at once, so the
+16 bits of SAT_COUNT never tear.
 
 A SAT_COUNT read frame whose first byte enters ``ring_in_data`` 14 or more
 ``ring_clk`` cycles after the last byte of a CTRL write that sets bit 1 reads
-0, as long as that write's set is not held behind an earlier write's
-handshake. The bound adds up, with one cycle more than the two of each
-two-flop synchronizer for a metastable first stage, at a 10 ns ring clock and
-a 1.176 ns core clock:
+0, as long as no earlier write's handshake is still in flight. These are upper
+bounds: they allow one cycle more than the two of each two-flop synchronizer
+for a metastable first stage, at a 10 ns ring clock and a 1.176 ns core
+clock, and round the core cycles up to whole ring cycles:
 
 ======================================================  ==============
-step                                                    at most
+step, from the write frame's last byte                  at most
 ======================================================  ==============
 the station's write strobe and the ring-side register   3 ring cycles
-the request's rise (send_start)                         1 ring cycle
-request into the core, take, freeze copy, count to 0    6 core cycles
+the request's rise                                      1 ring cycle
+request into the core, take, freeze register, count 0   6 core cycles
 the status report in flight when the count cleared      8 ring + 8 core
 the next report taken in the ring domain                4 ring cycles
-the read frame's byte 3, which takes the report, less   -4 ring cycles
 ======================================================  ==============
 
-That is 12 ring cycles and 14 core cycles (16.5 ns) after the request's
-rise: 14 ring cycles in all from the write's last byte. Behind an earlier
-write still in its handshake, the set waits for that handshake to end, at most
-8 ring and 8 core cycles more, which makes 23 ring cycles.
+That is 16 ring cycles and 14 core cycles (16.5 ns), or 18 ring cycles in all,
+by which the ring-side report holds 0. A read frame takes the report while its
+byte 3 passes the station, four cycles after its first byte enters, which
+gives the 14. Behind an earlier write whose handshake is in flight, the set
+waits for that handshake to end, at most 7 ring and 8 core cycles more, which
+makes 23. A simulation of the top reads 0 from a gap of 9 ring cycles on in
+every trial, and from 7 in some.
 
 Ring frames
 -----------
