@@ -466,6 +466,44 @@ revision needs a full mask set: its new cells take free sites and its wires
 change the signal layers M2 to M7 locally. The revision's manifest names
 revision 02.
 
+Base B and revision 03 (ECO 2)
+------------------------------
+
+Base B is the 850 MHz design with revision 02 in its RTL, laid out again with
+spare cells (plan, Base B and metal-only fixes), and revision 03 is a
+metal-only ECO on it. For the chip they differ from release 1.0 with ECO 1
+as follows:
+
+==============================  ==========================  ==========================  ==========================
+item                            release 1.0 with ECO 1      base B                      revision 03 on base B
+==============================  ==========================  ==========================  ==========================
+ID (0x00)                       0x4D534402                  0x4D534402                  0x4D534403
+SAT_COUNT under CTRL bit 1      counts on                   counts on                   reads 0, counts from 0
+                                                                                        once cleared
+ports, pins, outline            as released                 the same                    the same
+supply grid (M8, M9)            as released                 the same                    the same
+tile                            release 1.0's               its own layout with 15      base B's, untouched
+                                                            spare clusters
+clock tree                      as released                 its own, with 79 spare      base B's
+                                                            flops as sinks
+scan chains                     17                          17, the same lengths;       the same
+                                                            spare flops on none
+masks                           all layers                  all layers                  M1 to M5 and V1 to V4;
+                                                                                        V5 and up are base B's
+setup at SS, top sign-off       +63.4 ps                    +104.7 ps                   see ``runs/19-eco2.rst``
+hold at FF, top sign-off        +10.0 ps                    +9.9 ps                     +9.9 ps
+hand-off views                  ``build/eco1/rev02/``       ``build/b/handoff/``        ``build/b/eco2/rev03/``
+                                ``handoff/``                                            ``handoff/``
+==============================  ==========================  ==========================  ==========================
+
+Base B needs a full mask set, since every level was laid out again; after
+it, revision 03 needs new masks for M1 to M5 and V1 to V4 only. Software
+tells the revisions apart by the low byte of ID, and re-arms the clipping
+alarm as ``doc/interface.rst`` gives. The spare flops are clocked but capture
+a constant, and they stay off the scan chains, so the chains, their lengths
+and the test patterns are those of release 1.0. Each manifest names its base
+and revision.
+
 Hand-off views
 --------------
 

@@ -1036,13 +1036,22 @@ Rule
   next state AND the inverted freeze, and bit 0 of
   ``u_ring_station.ring_out_data`` takes its old next state OR a decode of
   byte 3 of a read frame of address 0x00.
-- The rectification is synthesized onto the spare mix alone, and each of its
-  gates takes the nearest free spare of its own cell on base B's routed top,
-  the gate nearest a spare first (``scripts/eco_spares.py``). A register
-  output may be taken from any buffer of its tree. Before layout the patched
-  netlist is simulated against the new netlist from the same random states at
-  every register, clock gate and macro input, and sign-off's equivalence
-  check is the proof.
+- The rectification is synthesized onto the spare mix alone
+  (``scripts/eco_spares.py`` then maps it). A patch net whose function a
+  routed net of the base has below M6 is taken from the base, each candidate
+  proved equal by the SMT solver. A rectification whose data net runs above
+  M5 moves behind the buffer or inverter that drives it. A clear that only
+  ANDs a register's old next state moves onto a buffered input of the
+  register's last gate whose 0 (or 1) forces that gate's output to 0, so that
+  registers on one reset net share a gate. A register output may be taken
+  from any buffer or inverter of its tree below M6, with a spare inverter for
+  the other polarity and a spare buffer for six or more patch pins.
+- Each gate takes the nearest free spare of its own cell on base B's routed
+  top: first the gates at the registers' data inputs, the register with the
+  least setup slack in the base first, then the others, the gate nearest a
+  spare first. Before layout the patched netlist is simulated against the
+  new netlist from the same random states at every register, clock gate and
+  macro input, and sign-off's equivalence check is the proof.
 - No cell is added, removed or moved. Only the spares' inputs and outputs and
   the registers' data pins are rewired, and only the nets that gain or lose a
   pin are routed again.
@@ -1053,16 +1062,30 @@ Rule
 Estimate and targets
 ~~~~~~~~~~~~~~~~~~~~
 
-The patch synthesizes to 30 gates (25 AND2, 3 NOR2, 1 NAND2, 1 OR2): 16 for
-SAT_COUNT and 14 for the ID bit. The mix has two AND2 a cluster, so the
-AND2 gates take clusters up to about 120 um from their registers. The patch
-report counts 75 nets that are new, gain or lose a pin, or are tie nets that
-lose one: the estimate of nets rerouted.
+The rectification synthesizes to 30 gates (25 AND2, 3 NOR2, 1 NAND2, 1 OR2):
+16 for SAT_COUNT and 14 for the ID bit. The first patch report, on base B's
+placed top and before any layout run, counted 75 nets that are new, gain or
+lose a pin, or are tie nets that lose one, and the bound on
+``nets_rerouted`` is twice that. The review's findings then changed the rule
+(design review, S1 and S9) before the ECO's layout was signed off:
+
+- Two nets of the ID decode are the base's own (the address decode and byte 3
+  of a read), so 11 of the 14 ID gates go.
+- The ring output's data net runs on M6 and M7 in base B, so its
+  rectification moves behind the inverter that drives it, with a spare
+  inverter on each side.
+- The clear of 7 of the 16 count bits moves onto the buffered reset nets of
+  their last gates (one AND2 and one OR2 with an inverter), and the freeze is
+  taken from a net below M6 of the freeze flop's tree, through a spare
+  inverter and buffer.
+
+The patch then uses 20 spares (11 AND2, 5 INVx2, 2 OR2, 1 NOR2, 1 BUFx4) and
+touches 43 nets.
 
 =================  ========================  ========
 figure             bound                     value
 =================  ========================  ========
 ``cells_added``    0                         0
 ``cells_moved``    0                         0
-``nets_rerouted``  twice the patch's 75      150
+``nets_rerouted``  twice the first 75        150
 =================  ========================  ========
