@@ -25,6 +25,19 @@ msd_tile-950,setup_slack_ns,0.04806
 msd_tile-950,synth_cells,12130
 msd_tile-950,timed_endpoints,7470
 msd_tile-950,wire_length_um,62392.5
+msd_tile-b,bench_symbols_per_tile_cycle,0.889
+msd_tile-b,cell_area_um2,2074.09
+msd_tile-b,core_area_um2,3290.41
+msd_tile-b,die_area_um2,3338.5
+msd_tile-b,excepted_endpoints,0
+msd_tile-b,exceptions,2
+msd_tile-b,hold_slack_ns,0.014774
+msd_tile-b,period_ns,1.176
+msd_tile-b,power_mw,4.96038
+msd_tile-b,setup_slack_ns,0.072348
+msd_tile-b,synth_cells,11864
+msd_tile-b,timed_endpoints,7470
+msd_tile-b,wire_length_um,61688
 msd_top,bench_symbols_per_tile_cycle,0.889
 msd_top,cell_area_um2,6851.94
 msd_top,core_area_um2,167924
@@ -67,6 +80,34 @@ msd_top-950-eco1,setup_slack_ns,0.03889
 msd_top-950-eco1,synth_cells,18802
 msd_top-950-eco1,timed_endpoints,38604
 msd_top-950-eco1,wire_length_um,915942
+msd_top-b,bench_symbols_per_tile_cycle,0.889
+msd_top-b,cell_area_um2,7166.04
+msd_top-b,core_area_um2,167924
+msd_top-b,die_area_um2,168052
+msd_top-b,excepted_endpoints,488
+msd_top-b,exceptions,18
+msd_top-b,hold_slack_ns,0.0099
+msd_top-b,max_delays_ns,1.176
+msd_top-b,period_ns,1.176
+msd_top-b,power_mw,208.735
+msd_top-b,setup_slack_ns,0.104687
+msd_top-b,synth_cells,18505
+msd_top-b,timed_endpoints,38604
+msd_top-b,wire_length_um,898962
+msd_top-b-eco2,bench_symbols_per_tile_cycle,0.889
+msd_top-b-eco2,cell_area_um2,7166.04
+msd_top-b-eco2,core_area_um2,167924
+msd_top-b-eco2,die_area_um2,168052
+msd_top-b-eco2,excepted_endpoints,488
+msd_top-b-eco2,exceptions,18
+msd_top-b-eco2,hold_slack_ns,0.0099
+msd_top-b-eco2,max_delays_ns,1.176
+msd_top-b-eco2,period_ns,1.176
+msd_top-b-eco2,power_mw,208.738
+msd_top-b-eco2,setup_slack_ns,0.067129
+msd_top-b-eco2,synth_cells,18518
+msd_top-b-eco2,timed_endpoints,38604
+msd_top-b-eco2,wire_length_um,900850
 msd_top-eco1,bench_symbols_per_tile_cycle,0.889
 msd_top-eco1,cell_area_um2,6853.88
 msd_top-eco1,core_area_um2,167924
