@@ -52,6 +52,33 @@ run  record                          stage       WNS     TNS    hold   overflow 
 19   ``17-release-1.2``, ECO 1       sign-off    +63.4   0      +10.0  0         0      6854
 ===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
 
+Base B, tile
+------------
+
+===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
+run  record                          stage       WNS    TNS  hold   overflow  DRC    area um2
+===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
+1    ``18-base-b``, first clusters   place       +75.6  0    \-     \-        \-     \-
+2    ``18-base-b``, first clusters   final       +65.8  0    +15.0  0         0      \-
+3    ``18-base-b``, clusters in      final       +64.7  0    +15.1  0         0      \-
+     their regions
+4    ``18-base-b``                   sign-off    +72.3  0    +14.8  0         0      2074
+===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
+
+Base B, top, and ECO 2
+----------------------
+
+===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
+run  record                          stage       WNS     TNS    hold   overflow  DRC    area um2
+===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
+1    ``18-base-b``                   final       +91.0   0      +10.2  0         0      \-
+2    ``18-base-b``                   sign-off    +104.7  0      +9.9   0         0      7166
+3    ``19-eco2``, run 1              eco         -46.0   -80    +10.2  \-        0      \-
+4    ``19-eco2``, run 2              eco         -80.5   \-     +10.2  \-        0      \-
+5    ``19-eco2``, run 3              final       +43.4   0      +10.2  \-        0      \-
+6    ``19-eco2``                     sign-off    +67.1   0      +9.9   0         0      7166
+===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
+
 950 MHz grade, tile
 -------------------
 

@@ -12,7 +12,12 @@ tap update and a register ring station. The design is built in ASAP7 for
 grade for 950 MHz (1,052 ps) from the same RTL and floorplan (`make
 GRADE=950`). Revision 02 of the register map (SAT_COUNT saturates, ID reads
 0x4D534402) is built as ECO 1 on the routed top of either grade (`make eco1`,
-`eco/eco1/`).
+`eco/eco1/`). Base B (`make BASE=b`) is the 850 MHz design with revision 02
+in its RTL, laid out again with spare cells at both levels, and revision 03
+(SAT_COUNT reads 0 while the LMS freeze is set, ID reads 0x4D534403) is
+built on it as ECO 2, a metal-only change (`eco/eco2/`). The chip's next base
+tape-out should take base B with revision 03 at 850 MHz; the 950 MHz grade
+stays on base A (releases 1.x) with revision 02.
 
 ![msd_top floorplan: 16 tiles with their overlap SRAMs, regions W and S, pins](runs/msd_top_floorplan.png)
 
@@ -112,6 +117,50 @@ views, so they are estimates.
 | LEF view | pins, size and supply pins as released | byte for byte the release's | pins, size and supply pins as released; 272 of 73,653 obstruction lines new where the ECO rewired next to the west edge | `make handoff-eco1` |
 | own mutants | each mutant of a changed line fails its bench | 8 of 8 one-line mutants of the changed lines killed (the RTL is shared by both grades) | same | `make check-eco1-mutants` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; SIGNOFF PASS under `--release`, 31 checks, nothing open | SIGNOFF PASS, 30 checks; SIGNOFF PASS under `--release`, 31 checks, nothing open | `runs/17-release-1.2.rst` |
+
+## Targets and results: base B and revision 03
+
+Base B keeps every target, the outline, floorplan and pins of release 1.0,
+and adds 15 spare clusters to the tile and 64 to the top. Revision 03 is ECO
+2 on base B's routed top, built on the spares by metal and vias alone. The
+figures come from the working build at commit `6e697c1` (`make BASE=b`,
+every run with `THREADS=8`; `runs/18-base-b.rst`, `runs/19-eco2.rst`); the
+release run of 2.0 from a fresh clone has not been made. The top's figures
+rest on the tile's views and on the SRAMs' typical-only views, so they are
+estimates.
+
+![base B's top with its 64 spare clusters](runs/b/msd_top_spares.png)
+
+| target | specification or plan | base B, `msd_tile-b` and `msd_top-b` | revision 03, `msd_top-b-eco2` | run |
+|---|---|---|---|---|
+| core clock at SS | 1,176 ps, setup slack at least 0 | tile +72.3 ps, top +104.7 ps (sign-off); flat +72.3 ps | top +67.1 ps; flat +58.2 ps | `runs/18-base-b.rst`, `runs/19-eco2.rst` |
+| hold at FF | at least 0 | tile +14.8 ps, top +9.9 ps; flat +9.9 ps | +9.9 ps; flat +9.9 ps | same |
+| survivor-select loop | one cycle, no exception | worst loop slack +84.2 ps | tile unchanged | `make BASE=b check-targets` |
+| throughput | at least 0.88 | 0.889 | 0.889 | sign-off bench |
+| tile starting utilization | 56% on the design's cells | 56.0%, and the spares add 0.96 points | unchanged | `make BASE=b check-targets` |
+| spares | 1% to 3% of placed cells; every register within 20 um (tile) and 50 um (top) of a cluster | tile 1.86%, 14.5 um; top 2.79%, 47.4 um | 20 of the top's spares used | `make BASE=b check-spares` |
+| static IR drop | 3% per rail, 0.5% tile, 2.5% top | tile 0.140%, top 0.929% | top 0.929% | sign-off |
+| SLVT share | 35% at most | tile 4.1%, top 3.8%, all 4.0% (spares apart, all LVT) | unchanged | `make BASE=b check-targets` |
+| port registers | within 5% of the period of the budgets' mean | 144 items pass | 144 items pass | `make BASE=b check-clocks` |
+| cells | as release 1.0, spares counted apart | tile 14,252 and 270 spares, top 40,116 and 1,152 spares, 268,148 and 5,472 in all; every unit within its plan | unchanged | `make BASE=b check-targets` |
+| own checks | reset, four-state reset, scan shift of every chain, targets, flat timing, port clocks, Liberty arcs, spares | CHECKS PASS, ARCS PASS | CHECKS PASS, ARCS PASS | `make BASE=b checks`, `checks-eco2` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels (27 and 29 checks) | SIGNOFF PASS (30 checks) | same |
+
+ECO 2's own figures (`signoff/b/eco2/msd_top.toml`, frozen check and goals):
+
+| figure | bound | measured |
+|---|---|---|
+| cells added, removed, resized, moved | 0 | 0, 0, 0, 0 |
+| frozen: ports, pins, pin order, outline, placement, clock tree, base layers | unchanged | 0 changes each |
+| frozen: V5, M6, V6, M7, V7, M8, V8, M9 | unchanged | 0 changes each |
+| layers changed | named in the plan: M1 to M5, V1 to V4 | M1 to M5, V1 to V4 on the 43 changed nets only |
+| nets rerouted | at most 150 (twice the first patch report's 75) | 43 |
+| spares used | from the free spares | 20 (11 AND2x2, 5 INVx2, 2 OR2x2, 1 NOR2x1, 1 BUFx4), in 7 clusters |
+| LEF view | base B's pins, size and supply pins | byte for byte base B's |
+| own mutants | each one-line mutant of a changed line fails its bench | 8 of 8 killed (`make BASE=b check-eco2-mutants`) |
+
+ECO 2 is metal-only: the frozen check holds every cell and every base layer
+as in base B. `runs/b/eco2_spares_used.png` shows the spares that it used.
 
 ## Status
 
@@ -232,6 +281,63 @@ Open:
   those lines test them (`make check-eco1-mutants`, all killed); the same
   estimates as the releases.
 
+### Base B
+
+Base B is signed off in the working build; its release run has not been
+made. SIGNOFF PASS at `msd_tile-b` and `msd_top-b`, `make BASE=b checks`,
+HANDOFF PASS (manifest naming base B and revision 02) and ARCS PASS
+(`runs/18-base-b.rst`).
+
+Closed:
+
+- The sources are ECO 1's patched copy, and `make BASE=b check-b-sources`
+  proves base B's RTL and model byte for byte equal to revision 02 as ECO 1
+  builds it. Releases 1.0 to 1.2 build from the same files as before.
+- One rule places the clusters at both levels, blind to any fix, after the
+  timing-driven global placement; `make BASE=b check-spares` counts the mix,
+  the share, the reach, the ties and dont_touch, and runs in `make checks`
+  of base B and in the landing check on base B's placed tile.
+- The review of the spare plan and of ECO 2's rule (design review S1 to S17)
+  is answered finding by finding.
+
+Open:
+
+- The release run of 2.0: releases 1.0 to 1.2 again, base B with ECO 2 from a
+  fresh clone, the hand-offs, arcs and `signoff run --release` at all nine
+  configurations.
+- Weak points (design review S2, S4, S5, S7, S17): the mix's two AND2 a
+  cluster spread a patch like ECO 1's over about 15 clusters; a used spare
+  flop is not scanned and has no reset; no spare flop runs on the ring clock;
+  there is no tie-high cell. The tile lost 19.5 ps of setup to its spares.
+
+### Revision 03, ECO 2
+
+Revision 03 is signed off in the working build as a metal-only ECO on base
+B's routed top: SIGNOFF PASS at `msd_top-b-eco2`, `make BASE=b checks-eco2`,
+HANDOFF PASS with a manifest naming base B and revision 03, ARCS PASS, and a
+LEF view byte for byte base B's (`runs/19-eco2.rst`).
+
+Closed:
+
+- SAT_COUNT reads 0 while the configuration's freeze is set and counts from
+  0 again once it is cleared; ID reads 0x4D534403. `doc/interface.rst` gives
+  the rule by landing cycle, the same-cycle outcome, firmware's re-arm and
+  the read bound (14 ring cycles, 23 behind an earlier handshake).
+- The patch is synthesized onto the spare mix and mapped gate by gate onto
+  free spares; no cell is added, removed or moved, and only the 43 changed
+  nets are routed again, on M2 to M5, with every other wire held.
+- The unit bench and the top test fail on revision 02 and pass on revision 03;
+  eight mutants of the changed lines are killed in the landing check.
+
+Open:
+
+- The release run of 2.0.
+- Weak points: the ECO's count logic is the top's worst setup path at SS
+  (+67.1 ps against base B's +104.7 ps); the nearest free AND2 left for a
+  further fix of the count is 65 um away; the simulations have no metastable
+  synchronizer, and the 23-cycle bound was not reached in them; the same
+  estimates as the releases.
+
 ## Layout
 
 | level | outline | cells | macros |
@@ -243,7 +349,9 @@ The floorplan picture above is drawn from the top's DEF by `make pictures`,
 and both grades share that floorplan. The routed layouts of release 1.0 are in
 `runs/msd_tile_routed.png` and `runs/msd_top_routed.png`, the placed ones in
 `runs/msd_tile_placed.png` and `runs/msd_top_placed.png`, and the grade's
-routed layouts in `runs/950/`.
+routed layouts in `runs/950/`. Base B's spare clusters are drawn in
+`runs/b/msd_tile_spares.png` and `runs/b/msd_top_spares.png`, and the spares
+that ECO 2 used in `runs/b/eco2_spares_used.png`.
 
 ## Use
 
@@ -254,7 +362,7 @@ OpenROAD, KLayout, Verilator and Python 3 with NumPy.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, benches and mutants, the tile through placement with its equivalence proof, floorplan check and early sign-off, the 950 MHz grade's lock and design checks and its tile through placement and early sign-off, and ECO 1's model tests, bench runs, own mutants and lock and design checks on its patched copy |
+| `make ci` | the test command: model tests, benches and mutants, release 1.0's tile through placement with its equivalence proof, floorplan check and early sign-off, the 950 MHz grade's lock and design checks, ECO 1's model tests, bench runs, own mutants and lock and design checks on its patched copy, and base B's source proof, lock and design checks, tile through placement with the floorplan, spare and early checks, and ECO 2's model tests, mutants and bench runs; the 950 MHz tile is no longer placed in it |
 | `make gds-msd_tile abstract-msd_tile` | the tile from RTL to GDS and its views for the top |
 | `make gds-msd_top` | the top from RTL to GDS, with the tile's views |
 | `make checks` | the project's own checks (reset, scan shift, targets, flat timing, port-register clocks) |
@@ -267,6 +375,10 @@ OpenROAD, KLayout, Verilator and Python 3 with NumPy.
 | `make eco1` | ECO 1: the patched copy, its synthesis, the cone patch and the layout stage on the released top, to GDS in `build/eco1/msd_top/` |
 | `make check-eco1-mutants` | eight one-line mutants of ECO 1's changed lines, each run on the bench that its list names (`eco/eco1/tests/mutants.toml`) |
 | `make signoff-eco1`, `checks-eco1`, `handoff-eco1`, `check-arcs-eco1` | ECO 1's sign-off run, the project's checks, hand-off views and Liberty arcs on the revised top (`build/eco1/rev02/`) |
+| `make BASE=b ...` | any of the targets above for base B, in `build/b/`, with `signoff/b/NAME.toml`; `make BASE=b check-spares`, `check-b-sources` and `spare-pictures` are its own |
+| `make BASE=b eco2` | ECO 2: the patched copy, its synthesis, the patch on the spares, the edit, the held route and the layout stage on base B's top, to GDS in `build/b/eco2/msd_top/` |
+| `make BASE=b check-eco2-mutants` | eight one-line mutants of ECO 2's changed lines (`eco/eco2/tests/mutants.toml`) |
+| `make BASE=b signoff-eco2`, `checks-eco2`, `handoff-eco2`, `check-arcs-eco2` | ECO 2's sign-off run, the project's checks, hand-off views and Liberty arcs on revision 03 (`build/b/eco2/rev03/`) |
 | `make GRADE=950 path-classes` | the worst setup and hold of each class of paths in the tile, the top and the flat view; `CLASS_LAYOUTS=build` times release 1.0's layouts with the grade's constraints |
 
 `build/` is a link to a folder under `/var/cache`, made by hand. Every stage
@@ -303,6 +415,12 @@ the outline, pins, supply, clocks, resets, scan and the ring for integration.
   runs each step
 - `eco/eco1/`: ECO 1's patches, layout stage, unit bench and make rules, and
   `scripts/eco_cones.py`, which computes its cone patch
+- `eco/eco2/`: ECO 2's patches, rectification and binding, edit and layout
+  stages, benches, mutants and make rules; `scripts/eco_spares.py` maps the
+  patch onto the spares and `flow/eco_route.tcl` routes the changed nets
+  with every other wire held
+- `flow/base_b.mk`, `flow/spares.tcl`, `flow/spare_mix.tcl`: base B and its
+  spare plan
 - `runs/`: one record per run that decided something, and the run table
 
 The project writes its own simulation models of the two SRAM macros
