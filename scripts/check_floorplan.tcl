@@ -192,11 +192,29 @@ proc scan_loads {net} {
     return $found
 }
 
+# A base's unused spare flops stay off the chain, with data, scan data and
+# scan enable on their cluster's tie net.
+proc unused_spare_flop {inst} {
+    if {![regexp {^(spare_\d+)_sdfh\w*_\d+$} [$inst getName] -> cluster]} {
+        return 0
+    }
+    foreach pin {D SI SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set flops {}
 set plain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match SDF* $name]} {
+    if {[string match SDF* $name] && [unused_spare_flop $inst]} {
+        incr spare_flops
+    } elseif {[string match SDF* $name]} {
         lappend flops $inst
     } elseif {[string match DFF* $name] || [string match DHL* $name] || [string match DLL* $name]} {
         lappend plain [$inst getName]
@@ -237,7 +255,7 @@ if {$stage ne "floorplan"} {
     set scan_out [[$block findBTerm $scan_out_port] getNet]
     set ends_at_port [expr {[lindex [source_net $scan_out] 0] eq $net}]
     judge chain [expr {[dict size $seen] == [llength $flops] && $ends_at_port && $broken eq "" && $off_enable == 0}] \
-        "[dict size $seen] of [llength $flops] flops from $scan_in_port, [expr {$ends_at_port ? "ends" : "does not end"}] at $scan_out_port, $off_enable off $scan_enable_port$broken"
+        "[dict size $seen] of [llength $flops] flops from $scan_in_port, [expr {$ends_at_port ? "ends" : "does not end"}] at $scan_out_port, $off_enable off $scan_enable_port$broken, $spare_flops unused spare flops apart"
 }
 
 # THRESHOLD FLAVORS

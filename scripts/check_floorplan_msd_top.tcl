@@ -372,11 +372,29 @@ proc follow_chain {net} {
     }
 }
 
+# A base's unused spare flops stay off the chains, with data, scan data and
+# scan enable on their cluster's tie net.
+proc unused_spare_flop {inst} {
+    if {![regexp {^(spare_\d+)_sdfh\w*_\d+$} [$inst getName] -> cluster]} {
+        return 0
+    }
+    foreach pin {D SI SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set scan_flops {}
 set plain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
+    if {[string match SDF* $master] && [unused_spare_flop $inst]} {
+        incr spare_flops
+    } elseif {[string match SDF* $master]} {
         lappend scan_flops $inst
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
         lappend plain [$inst getName]
@@ -418,7 +436,7 @@ if {$stage ne "floorplan"} {
     }]]
     judge chains [expr {[llength $chain_faults] == 0 && $chained == [llength $scan_flops] && $off_enable == 0}] \
         "[expr {[dict size $tiles] + 1}] chains hold $chained of [llength $scan_flops] scan flops, $off_enable off\
-        $scan_enable_port [lindex $chain_faults 0]"
+        $scan_enable_port, $spare_flops unused spare flops apart [lindex $chain_faults 0]"
 }
 
 # THRESHOLD FLAVORS
