@@ -381,6 +381,11 @@ OpenROAD, KLayout, Verilator and Python 3 with NumPy.
 | `make BASE=b signoff-eco2`, `checks-eco2`, `handoff-eco2`, `check-arcs-eco2` | ECO 2's sign-off run, the project's checks, hand-off views and Liberty arcs on revision 03 (`build/b/eco2/rev03/`) |
 | `make GRADE=950 path-classes` | the worst setup and hold of each class of paths in the tile, the top and the flat view; `CLASS_LAYOUTS=build` times release 1.0's layouts with the grade's constraints |
 
+`.ci/run` runs `make ci` in a new, empty build folder. A clean-clone trial of
+commit `9ab795c` with an empty HOME passed in 25.4 minutes, with a sign-off
+run going beside it; the 950 MHz tile's placement left the landing check to
+make room for base B's.
+
 `build/` is a link to a folder under `/var/cache`, made by hand. Every stage
 saves its database and runs again only when the content of its inputs
 changes.
