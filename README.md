@@ -124,8 +124,12 @@ Base B keeps every target, the outline, floorplan and pins of release 1.0,
 and adds 15 spare clusters to the tile and 64 to the top. Revision 03 is ECO
 2 on base B's routed top, built on the spares by metal and vias alone. The
 figures come from the working build at commit `6e697c1` (`make BASE=b`,
-every run with `THREADS=8`; `runs/18-base-b.rst`, `runs/19-eco2.rst`); the
-release run of 2.0 from a fresh clone has not been made. The top's figures
+every run with `THREADS=8`; `runs/18-base-b.rst`, `runs/19-eco2.rst`). A
+fresh clone of `c6d8f9c` rebuilt base B with ECO 2 into an empty build
+folder with `make BASE=b signoff --record`, with every recorded figure and
+every final DEF equal, HANDOFF PASS and ARCS PASS for both revisions
+(`runs/20-release-2.0.rst`); the rest of the release run of 2.0 has not been
+made. The top's figures
 rest on the tile's views and on the SRAMs' typical-only views, so they are
 estimates.
 
@@ -302,9 +306,10 @@ Closed:
 
 Open:
 
-- The release run of 2.0: releases 1.0 to 1.2 again, base B with ECO 2 from a
-  fresh clone, the hand-offs, arcs and `signoff run --release` at all nine
-  configurations.
+- The release run of 2.0: base B with ECO 2 is made from a fresh clone
+  (`runs/20-release-2.0.rst`); releases 1.0 and 1.1 with ECO 1, their
+  hand-offs and arcs, and `signoff run --release` at all nine configurations
+  are not.
 - Weak points (design review S2, S4, S5, S7, S17): the mix's two AND2 a
   cluster spread a patch like ECO 1's over about 15 clusters; a used spare
   flop is not scanned and has no reset; no spare flop runs on the ring clock;
@@ -331,7 +336,7 @@ Closed:
 
 Open:
 
-- The release run of 2.0.
+- The release run of 2.0, as for base B above.
 - Weak points: the ECO's count logic is the top's worst setup path at SS
   (+67.1 ps against base B's +104.7 ps); the nearest free AND2 left for a
   further fix of the count is 65 um away; the simulations have no metastable
