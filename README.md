@@ -287,10 +287,11 @@ Open:
 
 ### Base B
 
-Base B is signed off in the working build; its release run has not been
-made. SIGNOFF PASS at `msd_tile-b` and `msd_top-b`, `make BASE=b checks`,
-HANDOFF PASS (manifest naming base B and revision 02) and ARCS PASS
-(`runs/18-base-b.rst`).
+Base B is signed off: SIGNOFF PASS at `msd_tile-b` and `msd_top-b`, `make
+BASE=b checks`, HANDOFF PASS (manifest naming base B and revision 02) and
+ARCS PASS, in the working build (`runs/18-base-b.rst`) and again from a fresh
+clone with every recorded figure equal (`runs/20-release-2.0.rst`). Its
+`--release` runs have not been made.
 
 Closed:
 
@@ -317,8 +318,8 @@ Open:
 
 ### Revision 03, ECO 2
 
-Revision 03 is signed off in the working build as a metal-only ECO on base
-B's routed top: SIGNOFF PASS at `msd_top-b-eco2`, `make BASE=b checks-eco2`,
+Revision 03 is signed off, in the working build and again from a fresh
+clone, as a metal-only ECO on base B's routed top: SIGNOFF PASS at `msd_top-b-eco2`, `make BASE=b checks-eco2`,
 HANDOFF PASS with a manifest naming base B and revision 03, ARCS PASS, and a
 LEF view byte for byte base B's (`runs/19-eco2.rst`).
 
