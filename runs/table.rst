@@ -23,6 +23,7 @@ run  record                          stage       WNS    TNS  hold   overflow  DR
 9    ``12-release``, tile            sign-off    +91.8  0    +14.7  0         0      2041
 10   ``15-release-1.1``, tile        sign-off    +91.8  0    +14.7  0         0      2041
 11   ``17-release-1.2``, tile        sign-off    +91.8  0    +14.7  0         0      2041
+12   ``20-release-2.0``, tile        sign-off    +91.8  0    +14.7  0         0      2041
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
 
 Top level
@@ -50,6 +51,8 @@ run  record                          stage       WNS     TNS    hold   overflow 
 17   ``16-eco1``, ECO 1              sign-off    +63.4   0      +10.0  0         0      6854
 18   ``17-release-1.2``, top         sign-off    +118.9  0      +10.0  0         0      6852
 19   ``17-release-1.2``, ECO 1       sign-off    +63.4   0      +10.0  0         0      6854
+20   ``20-release-2.0``, top         sign-off    +118.9  0      +10.0  0         0      6852
+21   ``20-release-2.0``, ECO 1       sign-off    +63.4   0      +10.0  0         0      6854
 ===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
 
 Base B, tile
@@ -63,6 +66,7 @@ run  record                          stage       WNS    TNS  hold   overflow  DR
 3    ``18-base-b``, clusters in      final       +64.7  0    +15.1  0         0      \-
      their regions
 4    ``18-base-b``                   sign-off    +72.3  0    +14.8  0         0      2074
+5    ``20-release-2.0``              sign-off    +72.3  0    +14.8  0         0      2074
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
 
 Base B, top, and ECO 2
@@ -77,6 +81,8 @@ run  record                          stage       WNS     TNS    hold   overflow 
 4    ``19-eco2``, run 2              eco         -80.5   \-     +10.2  \-        0      \-
 5    ``19-eco2``, run 3              final       +43.4   0      +10.2  \-        0      \-
 6    ``19-eco2``                     sign-off    +67.1   0      +9.9   0         0      7166
+7    ``20-release-2.0``, base B      sign-off    +104.7  0      +9.9   0         0      7166
+8    ``20-release-2.0``, ECO 2       sign-off    +67.1   0      +9.9   0         0      7166
 ===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
 
 950 MHz grade, tile
@@ -91,6 +97,7 @@ run  record                          stage       WNS    TNS  hold   overflow  DR
 4    ``14-grade-950-closure``        sign-off    +48.1  0    +14.7  0         0      2051
 5    ``15-release-1.1``              sign-off    +48.1  0    +14.7  0         0      2051
 6    ``17-release-1.2``              sign-off    +48.1  0    +14.7  0         0      2051
+7    ``20-release-2.0``              sign-off    +48.1  0    +14.7  0         0      2051
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
 
 950 MHz grade, top
@@ -111,6 +118,8 @@ run  record                          stage       WNS     TNS    hold   overflow 
 10   ``16-eco1``, ECO 1              sign-off    +38.9   0      +10.0  0         0      7107
 11   ``17-release-1.2``              sign-off    +155.8  0      +10.0  0         0      7105
 12   ``17-release-1.2``, ECO 1       sign-off    +38.9   0      +10.0  0         0      7107
+13   ``20-release-2.0``              sign-off    +155.8  0      +10.0  0         0      7105
+14   ``20-release-2.0``, ECO 1       sign-off    +38.9   0      +10.0  0         0      7107
 ===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
 
 Run 1 of each level (stage ``release``) is release 1.0's signed-off layout

@@ -47,7 +47,7 @@ views, so they are estimates.
 | port registers | within 5% of the period of the budgets' mean, flat move within the margin kept there | 144 items pass; the flat view moves the top's core groups by +5.4 ps at FF and +15.2 ps at SS, against 20 ps | `make check-clocks` |
 | cells | estimates: tile about 24,000, top about 14,000, about 400,000 in all | tile 14,363 (planned 12,400 to 15,700), top 39,648 (planned 32,400 to 47,800), 269,456 in all (planned 230,800 to 299,000); every unit and class within its plan | `make check-targets` |
 | SRAMs | 20 | 16 `fakeram_256x128`, 4 `fakeram_256x64` | routed top |
-| sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS, and SIGNOFF PASS under `--release` with nothing open | `runs/12-release.rst`, again in `runs/17-release-1.2.rst` |
+| sign-off | SIGNOFF PASS at every level | tile and top SIGNOFF PASS, and SIGNOFF PASS under `--release` with nothing open | `runs/12-release.rst`, again in `runs/17-release-1.2.rst` and `runs/20-release-2.0.rst` |
 
 The cell counts do not meet the specification's estimates, and the design is
 not padded to reach them. The tile holds every unit at the widths of the plan
@@ -127,9 +127,10 @@ figures come from the working build at commit `6e697c1` (`make BASE=b`,
 every run with `THREADS=8`; `runs/18-base-b.rst`, `runs/19-eco2.rst`). A
 fresh clone of `c6d8f9c` rebuilt base B with ECO 2 into an empty build
 folder with `make BASE=b signoff --record`, with every recorded figure and
-every final DEF equal, HANDOFF PASS and ARCS PASS for both revisions
-(`runs/20-release-2.0.rst`); the rest of the release run of 2.0 has not been
-made. The top's figures
+every final DEF equal, HANDOFF PASS and ARCS PASS for both revisions, and
+`signoff run --release` at commit `2b141d5` gave SIGNOFF PASS at
+`msd_tile-b`, `msd_top-b` and `msd_top-b-eco2` with nothing open and every
+figure equal to the working build's (`runs/20-release-2.0.rst`). The top's figures
 rest on the tile's views and on the SRAMs' typical-only views, so they are
 estimates.
 
@@ -148,7 +149,7 @@ estimates.
 | port registers | within 5% of the period of the budgets' mean | 144 items pass | 144 items pass | `make BASE=b check-clocks` |
 | cells | as release 1.0, spares counted apart | tile 14,252 and 270 spares, top 40,116 and 1,152 spares, 268,148 and 5,472 in all; every unit within its plan | unchanged | `make BASE=b check-targets` |
 | own checks | reset, four-state reset, scan shift of every chain, targets, flat timing, port clocks, Liberty arcs, spares | CHECKS PASS, ARCS PASS | CHECKS PASS, ARCS PASS | `make BASE=b checks`, `checks-eco2` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels (27 and 29 checks) | SIGNOFF PASS (30 checks) | same |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels (27 and 29 checks); SIGNOFF PASS under `--release` (28 and 30 checks), nothing open | SIGNOFF PASS (30 checks); SIGNOFF PASS under `--release` (31 checks), nothing open | same, `runs/20-release-2.0.rst` |
 
 ECO 2's own figures (`signoff/b/eco2/msd_top.toml`, frozen check and goals):
 
@@ -183,7 +184,9 @@ own check passing, HANDOFF PASS and ARCS PASS, and SIGNOFF PASS under
 `--release` at both levels again at commit `29ba47b` (`runs/15-release-1.1.rst`).
 The release run of 1.2 did the same once more, from a fresh clone of
 `9eb5320`, with the `--release` runs at commit `e9ce98e`
-(`runs/17-release-1.2.rst`).
+(`runs/17-release-1.2.rst`), and the release run of 2.0 again from a fresh
+clone of `2b141d5`, with SIGNOFF PASS under `--release` at `msd_tile` and
+`msd_top` at that commit (`runs/20-release-2.0.rst`).
 
 Closed:
 
@@ -224,7 +227,11 @@ HANDOFF PASS for its views, and SIGNOFF PASS under `--release` at both levels
 with nothing open (`runs/15-release-1.1.rst`). The release runs judged commit
 `29ba47b`. The release run of 1.2 rebuilt and signed off the grade again,
 with every recorded figure equal and SIGNOFF PASS under `--release` at both
-levels (`runs/17-release-1.2.rst`).
+levels (`runs/17-release-1.2.rst`). The release run of 2.0 rebuilt it once
+more from a fresh clone of `2b141d5`, with SIGNOFF PASS at both levels,
+every recorded figure equal, CHECKS PASS, HANDOFF PASS and ARCS PASS, and
+SIGNOFF PASS under `--release` at `msd_tile-950` (`runs/20-release-2.0.rst`);
+the top's `--release` run is not made yet (see Open).
 
 Closed:
 
@@ -242,6 +249,12 @@ Closed:
 Open:
 
 - Nothing is listed in `signoff/pending`.
+- In the release run of 2.0, `signoff run --release` at `msd_top-950` and
+  `msd_top-950-eco1` is not made yet: the nine release runs take about four
+  hours one at a time, after three hours of builds, and these two were held
+  back so that no run was cut off. They
+  passed in the release run of 1.2 on layouts that are byte for byte the
+  ones rebuilt now.
 - The same weak points as release 1.0. The grade's history is planned from its
   own synthesis (1,030 cells against 780), since synthesis at 1,052 ps builds
   the history's selects of more, smaller gates.
@@ -255,7 +268,11 @@ SIGNOFF PASS at all six configurations, every own check passing on both
 revisions and every recorded figure equal. HANDOFF PASS and ARCS PASS
 followed for both revisions of both grades, and `signoff run --release`
 gave SIGNOFF PASS at `msd_tile`, `msd_top`, `msd_top-eco1` and the grade's
-three, with `signoff/pending` empty (`runs/17-release-1.2.rst`).
+three, with `signoff/pending` empty (`runs/17-release-1.2.rst`). The
+release run of 2.0 rebuilt both grades with ECO 1 from a fresh clone of
+`2b141d5` with SIGNOFF PASS at all six configurations, every recorded figure
+and final DEF equal, CHECKS, HANDOFF and ARCS PASS for both revisions, and
+SIGNOFF PASS under `--release` at `msd_top-eco1` (`runs/20-release-2.0.rst`).
 
 Closed:
 
@@ -275,6 +292,8 @@ Closed:
 
 Open:
 
+- The grade's `--release` run at `msd_top-950-eco1` in the release run of
+  2.0, as for the grade above.
 - At 950 MHz the revision's LEF view is not byte-equal to the release's: its
   pins, size and supply pins are, but obstructions next to the west edge
   follow the ECO's new wires there.
@@ -290,8 +309,8 @@ Open:
 Base B is signed off: SIGNOFF PASS at `msd_tile-b` and `msd_top-b`, `make
 BASE=b checks`, HANDOFF PASS (manifest naming base B and revision 02) and
 ARCS PASS, in the working build (`runs/18-base-b.rst`) and again from a fresh
-clone with every recorded figure equal (`runs/20-release-2.0.rst`). Its
-`--release` runs have not been made.
+clone with every recorded figure equal, and SIGNOFF PASS under `--release`
+at both levels with nothing open (`runs/20-release-2.0.rst`).
 
 Closed:
 
@@ -307,10 +326,8 @@ Closed:
 
 Open:
 
-- The release run of 2.0: base B with ECO 2 is made from a fresh clone
-  (`runs/20-release-2.0.rst`); releases 1.0 and 1.1 with ECO 1, their
-  hand-offs and arcs, and `signoff run --release` at all nine configurations
-  are not.
+- The release run of 2.0 is made but for two of its nine `--release`
+  runs, the 950 MHz grade's top and ECO top (`runs/20-release-2.0.rst`).
 - Weak points (design review S2, S4, S5, S7, S17): the mix's two AND2 a
   cluster spread a patch like ECO 1's over about 15 clusters; a used spare
   flop is not scanned and has no reset; no spare flop runs on the ring clock;
@@ -321,7 +338,8 @@ Open:
 Revision 03 is signed off, in the working build and again from a fresh
 clone, as a metal-only ECO on base B's routed top: SIGNOFF PASS at `msd_top-b-eco2`, `make BASE=b checks-eco2`,
 HANDOFF PASS with a manifest naming base B and revision 03, ARCS PASS, and a
-LEF view byte for byte base B's (`runs/19-eco2.rst`).
+LEF view byte for byte base B's (`runs/19-eco2.rst`), and SIGNOFF PASS under
+`--release` with nothing open (`runs/20-release-2.0.rst`).
 
 Closed:
 
@@ -337,7 +355,7 @@ Closed:
 
 Open:
 
-- The release run of 2.0, as for base B above.
+- The release run of 2.0's last two `--release` runs, as for base B above.
 - Weak points: the ECO's count logic is the top's worst setup path at SS
   (+67.1 ps against base B's +104.7 ps); the nearest free AND2 left for a
   further fix of the count is 65 um away; the simulations have no metastable
