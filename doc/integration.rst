@@ -315,36 +315,25 @@ Resets
 Both resets are active low and asynchronous at the pins. Each enters a
 two-flop synchronizer in its own domain and another in the other domain.
 Both clocks run during reset. No port accepts a transfer while the logic
-behind it is in reset. The rules, with edges counted strictly after the pin
-changes, are in Galley-MSD implementation plan, Resets.
+behind it is in reset. The minimum length of each reset is given in
+Galley-MSD implementation plan, Resets, and what each port shows around a
+reset, edge by edge, in Galley-MSD interfaces, Top ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 12 36
+   :widths: 20 80
 
    * - reset
      - alone, it
-     - minimum low
-     - at the ports
    * - ``core_rst_n``
      - returns the core, the tiles and the core ends of both handshakes to
        idle. Word and block counts restart at 0, and blocks in flight are
        lost. The ring keeps its registers and sends the full set again when
        the reset ends, and no block starts before that set has arrived.
-     - 80 ns (68 ``core_clk`` or 8 ``ring_clk`` cycles)
-     - ``smp_ready`` is low from the third ``core_clk`` edge after the fall to
-       the third after the rise. The first beat taken after it is word 0.
-       ``dec_valid`` is low from the fourth edge after the fall until the
-       first block after the reset is decided.
    * - ``ring_rst_n``
      - returns the ring registers to their defaults and the ring ends of both
        handshakes to idle. The core keeps running on its copy and takes the
        defaults at a block boundary.
-     - 80 ns
-     - ``ring_out_valid`` is low from the fourth ``ring_clk`` edge after the
-       fall to the fourth after the rise. The first frame acted on starts
-       after an idle cycle that the station has seen, so a frame that starts
-       at the first edge after the reset is a fragment.
 
 Scan
 ----
@@ -383,10 +372,11 @@ station's outputs belong to the chip's controller. A station forwards every
 byte two ``ring_clk`` cycles after it enters, so twenty stations add 40 cycles
 (400 ns) around the ring.
 
-``ring_id[4:0]`` is the station number, a static strap. A station answers only
-a frame whose first byte (bits 4:0) equals its ``ring_id``, so every copy takes
-its own number. It must not change while the ring runs, and sign-off treats it
-as a static crossing.
+``ring_id[4:0]`` is the station number, a static strap. It must not change
+while the ring runs, and sign-off treats it as a static crossing. A station
+answers only a frame whose first byte equals its ``ring_id`` with bits 7:5
+zero, so every copy takes its own number. A first byte with any of bits 7:5
+set matches no station.
 
 A frame is seven consecutive valid bytes (station, command, address, data bits
 7:0 to 31:24) with at least one idle cycle before and after it. The command is

@@ -31,10 +31,24 @@ port                dir  width  edge            meaning
 
 A beat transfers when ``smp_valid`` and ``smp_ready`` are high at a ``core_clk``
 edge. ``smp_valid`` may drop and rise at any edge, and ``smp_data`` is read only
-in a transfer. ``smp_ready`` may drop at any edge, and is low while the core is
-in reset. ``dec_valid`` is low in reset. Decision k of the stream (from 0 after
-the core reset) is for stream sample k+32. ``ring_out_valid`` is low while the
-ring is in reset.
+in a transfer. ``smp_ready`` may drop at any edge. Decision k of the stream
+(from 0 after the core reset) is for stream sample k+32.
+
+Around a reset the ports follow these rules, with the edges of the port's own
+clock counted strictly after the reset pin changes:
+
+- ``smp_ready`` is low at every ``core_clk`` edge from the third after
+  ``core_rst_n`` falls to the third after it rises. A beat taken at the first
+  two edges after the fall is lost with the reset, and the first beat taken
+  after the reset is word 0.
+- ``dec_valid`` is low at every ``core_clk`` edge from the fourth after
+  ``core_rst_n`` falls until the first beat of the first block after the
+  reset.
+- ``ring_out_valid`` is low at every ``ring_clk`` edge from the fourth after
+  ``ring_rst_n`` falls to the fourth after it rises. Bytes that leave at the
+  first three edges after the fall are forwarded and answered as usual, and
+  the bytes behind them are lost. A byte that enters at the third edge after
+  the rise or later leaves two cycles later, as usual.
 
 Budgets: ``smp_*`` 470 ps outside (inputs and outputs), ``dec_*`` 590 ps, ``ring_*``
 5 ns, every port 5 ns in shift mode. Minimum delays are 0.
@@ -92,8 +106,15 @@ address   name            type  default     fields
 
 The defaults give t0 = 32, t1 = 8 and a shift of 2, so a reset design with
 h0 = 1.0 decides a clean channel without any write. BLOCKS and CFG_BLOCK wrap
-at 16 bits. All counters clear with the core reset. The RO status reads the
-core's last report, which is at most a few microseconds old.
+at 16 bits. All counters clear with the core reset.
+
+The RO status reads the last report that the ring side has taken from the
+core. While the core runs, that report is at most 12 ``ring_clk`` and 8
+``core_clk`` cycles old, which is less than 13 ``ring_clk`` cycles (130 ns).
+That is the report in flight (8 ring and 8 core cycles) and the next report
+taken (4 ring cycles), as in the SAT_COUNT table below. While the core is in
+reset, the status reads the last report taken before the reset reached the
+ring domain, until the first report after it.
 
 Three revisions of the register map are built. They differ only in ID and in
 what SAT_COUNT does at its end and under the LMS freeze:

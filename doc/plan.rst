@@ -261,10 +261,16 @@ The decision is made when the feeder reads the last word of block b-NUM_TILES,
 which is 16 cycles ahead of the block's end, so with the other conditions met
 block b starts exactly 576 cycles after block b-NUM_TILES and the pipeline
 between region S and a far feeder costs no cycle (review R2). From idle the same
-16-cycle notice applies. Starts at least 8 cycles apart, and gradient paths from
-every tile to the LMS of equal depth, keep two gradients from reaching the LMS
-in the same cycle or out of order (second review, case 3). Steady starts are 36
-cycles apart, so throughput is unchanged.
+16-cycle notice applies. The first NUM_TILES starts after idle therefore set a
+spacing that repeats every 576 cycles for as long as traffic is steady, unless
+a start has to wait for its taps (see LMS tap update). At full input rate from
+idle the starts are 32 cycles apart, with one longer step a round.
+
+Starts at least 8 cycles apart, and gradient paths from every tile to the LMS
+of equal depth, keep two gradients from reaching the LMS in the same cycle or
+out of order (second review, case 3). The minimum spacing costs no throughput,
+because a round of NUM_TILES starts 8 cycles apart spans at most 120 (8·15) of
+the 576 cycles in which each tile runs its block.
 
 Tap write rule. The scheduler writes T(b-K) into tile b mod NUM_TILES's next-taps
 register only after that tile has taken ``smp_first`` of its current block
@@ -282,16 +288,22 @@ The LMS takes the gradients in block order and forms
   T(b) = sat10(T(b-1) - rnd(G(b), mu)), for each tap separately,
 
 with T(j) = TAP_INIT for j < 0. With the freeze bit set for block b, T(b) =
-T(b-1). Block b runs on T(b-K) with K = 18, which is more than NUM_TILES + 1, so
-T(b-K) is ready before block b can start. In steady state T(b-18) is ready 648
-cycles after block b-18 started, against 576 plus the tile's latency, so no
-block waits for it. The versions wait in a table of 32 entries, so an update
+T(b-1). Block b runs on T(b-K) with K = 18, more than NUM_TILES + 1. T(b-18)
+is written to its tile, and block b can start, 608 cycles after block
+b-18 started (576 plus the tile's latency). Block b can start 576 cycles after
+block b-NUM_TILES, so no block waits for its taps while blocks b-18 and
+b-NUM_TILES start at least 32 cycles apart. With up to 14 tiles the 8-cycle
+minimum spacing ensures this. With 15 or 16 tiles it holds at full input rate
+from idle, but when the enable or the configuration arrives with every slot full,
+the first starts come 8 cycles apart and some later starts wait up to 16
+cycles for their taps. The versions wait in a table of 32 entries, so an update
 never waits for a block start. A tile's gradient is held in a register of its
 own until the LMS takes it, so gradients are applied in block order however
 they arrive. mu and the freeze bit are those of block b's configuration. Because
 every result depends only on block numbers, decisions stay bit-exact against
-the model with adaptation on. SAT_COUNT counts the updates whose result clips in
-either tap, so a frozen block never counts. The loop gain per block is about
+the model with adaptation on. SAT_COUNT counts an update when the value before
+sat10 lies outside -512..511 in either tap, so a result of exactly 511 or -512
+does not count, and a frozen block never counts. The loop gain per block is about
 2·E[y^2]/2^mu against a lag of 18 blocks, so a step of 17 or more settles
 without overshoot at the default gain, and 16 can overshoot on a gain error.
 
@@ -305,9 +317,32 @@ tiles with four block slots of 16 words each: block b goes to slot
 once every two cycles and sends each word as two beats of 16 decisions, lane 0
 the earliest. Reads win over writes, and the collector holds its word for the
 next free cycle. A block is read out only once its last word is written, so
-``dec_valid`` never drops inside a block's 32 beats. It drops for about 4 cycles
-between blocks in steady traffic. A reorder slot is free again once its block
-has been read out.
+``dec_valid`` never drops inside a block's 32 beats. A reorder slot is free
+again once its block has been read out.
+
+The output sends a block in 32 cycles, and the blocks of a round reach it with
+the spacing of their starts, which repeats every 576 cycles. Blocks can
+therefore leave back to back, with one gap of about 576 - 32·NUM_TILES cycles a
+round (about 64 with 16 tiles and 192 with 12). The average rate stays 512
+decisions per tile in 576 cycles.
+
+For as long as the enable is set and the configuration has arrived, the time
+from a block's last input word to its first decision beat is bounded by the
+steps above:
+
+- at most 576 cycles until the start decision, while the tile runs block
+  b-NUM_TILES, and up to 16 more where the block waits for its taps;
+- 18 cycles to the tile's ``smp_first``, which are the 16-cycle notice, the
+  feeder's register of ``rd_out`` and the tile's input register;
+- 583 cycles to d[543], since d[32] leaves at the 72nd edge and 511 decisions
+  follow;
+- a few cycles through the collector, the bank and the output registers;
+- at most NUM_TILES - 1 blocks ahead in the output, 32 cycles each. Block
+  b-NUM_TILES left the same tile at least 576 cycles earlier, and the output
+  sends a whole round in 32·NUM_TILES cycles, so it is already out.
+
+With 16 tiles that is 1,673 cycles and a few more, under 1,700 ``core_clk``
+cycles (2.0 us at 850 MHz, 1.8 us at 950 MHz).
 
 Configuration, status and ring
 ------------------------------
@@ -329,7 +364,10 @@ the last started block and SAT_COUNT) returns to the ring domain through a
 second handshake of the same kind and is refreshed continuously.
 
 TAP_INIT is T(j) for j < 0. The core takes it with the first full set after a
-core reset, and a later change takes effect at the next core reset.
+core reset, and a later change takes effect at the next core reset. The ring
+side takes the set that it resends at the third ``ring_clk`` edge after
+``core_rst_n`` rises, so a write whose register has changed by the second edge
+is in it.
 
 The ring carries bytes with a valid bit. A frame is exactly seven consecutive
 valid bytes (station, command, address, data bits 7:0, 15:8, 23:16, 31:24), with
@@ -344,8 +382,9 @@ before it knows a run's length, so a fragment that begins like a read or write
 for this station leaves with bit 7 of its command set, and a read fragment with
 its data bytes replaced as far as it runs. After its reset a station acts only
 on frames that follow an idle cycle that it has seen, so a reset in mid-frame
-cannot misalign it (second review, case 5). A frame that starts at the first
-ring clock edge after the reset ends is a fragment to it.
+cannot misalign it (second review, case 5). A frame is therefore acted on only
+if its first byte enters at the fourth ``ring_clk`` edge after ``ring_rst_n``
+rises or later, after an idle cycle.
 
 A read latches all 32 bits of the register as data byte 0 leaves. A write
 commits when the cycle after its seventh byte is idle, and the register changes
@@ -374,26 +413,14 @@ transfer while the logic behind it is in reset (review R6, second review case 2)
 - Ring reset alone. The ring registers return to their defaults and the ring
   ends of both handshakes to idle. The core keeps running on its copy, and when
   the ring reset ends the defaults are sent and taken at a block boundary.
-- Minimum length. Either reset must stay low for at least 80 ns, 8 ``ring_clk``
-  cycles or 68 ``core_clk`` cycles. The far domain needs 3 cycles of its own
-  clock to see the reset, and its handshake end needs another 2 to return to
-  idle. 80 ns covers both with margin at the ring clock.
+- Minimum length. Either reset must stay low for at least 80 ns at either
+  grade (8 ``ring_clk`` cycles, 69 ``core_clk`` cycles at 850 MHz and 77 at
+  950 MHz). The far domain needs 3 cycles of its own clock to see the reset,
+  and its handshake end needs another 2 to return to idle. 80 ns covers both
+  with margin at the ring clock.
 
-Both clocks run during reset.
-
-Seen at the ports, with edges counted strictly after the pin changes:
-
-- ``smp_ready`` is low at every ``core_clk`` edge from the third after
-  ``core_rst_n`` falls to the third after it rises, because it is the ready
-  register ANDed with the synchronized reset. Beats taken at the first two
-  edges are lost with the reset. The first beat taken after the reset is word 0.
-- ``dec_valid`` is low at every ``core_clk`` edge from the fourth after
-  ``core_rst_n`` falls, until the first block after the reset is decided.
-- ``ring_out_valid`` is low at every ``ring_clk`` edge from the fourth after
-  ``ring_rst_n`` falls to the fourth after it rises. Bytes in flight are lost,
-  and a frame that is already under way when the station leaves reset is a
-  fragment to it, so the first frame acted on is one that starts after an idle
-  cycle that the station has seen.
+Both clocks run during reset. What the ports show around each reset, edge by
+edge, is given in Galley-MSD interfaces, Top ports.
 
 Timing budgets
 --------------
