@@ -321,6 +321,12 @@ class Netlist:
 # signatures stand for equal functions. A change that the patterns miss
 # leaves the ECO netlist unequal to the patched netlist, which sign-off's
 # equivalence check reports.
+# Synthesis adds the register's cell type to its name ($_SDFFE_PP0P_), which
+# changes with its reset value, so registers are matched by the name before it.
+def register_name(instance):
+    return instance.split("$")[0]
+
+
 def free_value(key):
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
     generator = numpy.random.default_rng(seed)
@@ -340,7 +346,7 @@ def simulate(netlist):
 
     def state(instance):
         if instance not in states:
-            states[instance] = free_value("state:" + instance)
+            states[instance] = free_value("state:" + register_name(instance))
         return states[instance]
 
     def value(net):
@@ -419,7 +425,10 @@ def compared_points(netlist):
     for name, (master, connections) in netlist.instances.items():
         cell = netlist.cells[master]
         if netlist.is_register(name):
-            points[f"register {name}"] = netlist.pin_net(name, "D")
+            key = f"register {register_name(name)}"
+            if key in points:
+                raise SystemExit(f"two registers are named {register_name(name)}")
+            points[key] = netlist.pin_net(name, "D")
         elif cell["sequential"] and "ENA" in cell["pins"]:
             points[f"clock gate {name}/ENA"] = netlist.pin_net(name, "ENA")
         elif not netlist.combinational(name) and not cell["sequential"]:
@@ -467,7 +476,7 @@ def free_key(netlist, net):
     cell = netlist.cells[master]
     function = cell["function"].get(pin)
     if cell["sequential"] and function is not None and "IQ" in function:
-        return ("state:" + instance, ("IQN" in function) != function.strip().startswith("!"))
+        return ("state:" + register_name(instance), ("IQN" in function) != function.strip().startswith("!"))
     if cell["sequential"] or function is None:
         return (f"macro:{instance}/{pin}", False)
     return None
@@ -710,13 +719,15 @@ def main():
             pins[input_pin] = resolve(input_net, target)
         return resolved[net]
 
+    new_registers = {register_name(name): name for name in new.instances if new.is_register(name)}
+    base_registers = {register_name(name): name for name in base.instances if base.is_register(name)}
     connects = []
     for key in changed:
-        register = key[len("register "):]
+        register = base_registers[key[len("register "):]]
         target = places.get(register)
         if target is None:
             raise SystemExit(f"register {register} is not placed in the routed layout")
-        root = resolve(new.pin_net(register, "D"), target)
+        root = resolve(new.pin_net(new_registers[key[len("register "):]], "D"), target)
         connects.append((register, "D", root, base.pin_net(register, "D")))
 
     # NEW CELLS' PLACES
