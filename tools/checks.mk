@@ -262,6 +262,46 @@ check-eco2-mutants: eco2-sources
 	$(PYTHON) scripts/eco_mutants.py --list eco/eco2/tests/mutants.toml --src $(ECO2_SRC) \
 	    --out $(ECO2)/mutants --sim "$(poppy_sim)"
 
+# ECO 3's, on base B (make BASE=b).
+.PHONY: check-eco3-mutants
+check-eco3-mutants: eco3-sources
+	$(PYTHON) scripts/eco_mutants.py --list eco/eco3/tests/mutants.toml --src $(ECO3_SRC) \
+	    --out $(ECO3)/mutants --sim "$(poppy_sim)"
+
+# MU RESET VALUE
+# The top at its register defaults on a channel off the default target
+# (tests/default_mu_msd_top_tb.sv), in ECO 3's patched copy, which must decide
+# blocks 300 to 699 right, and in the revision below it, whose reset value of
+# 16 must fail on wrong symbols. The period is the design file's.
+.PHONY: check-default-mu
+DEFAULT_MU_CHANNELS := gain105 post4
+DEFAULT_MU_ARGS_gain105 := +gain=1.05 +post_cursor=8
+DEFAULT_MU_ARGS_post4 := +gain=1.0 +post_cursor=4 +allowed_errors=4
+default_mu_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+default_mu_period = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(1)"))["clocks"][0]["period_ns"])')
+
+# $(1) is the design file, $(2) the run's name and $(3) the channel.
+define default_mu_run
+	$(poppy_sim) $(CHECK_MODELS) $(call default_mu_files,$(1)) tests/default_mu_msd_top_tb.sv --top default_mu_msd_top_tb \
+	    +core_period=$(call default_mu_period,$(1)) $(DEFAULT_MU_ARGS_$(3)) > $(CHECKS)/default_mu/$(2)_$(3).log 2>&1 || true
+	@echo "$(2) $(3): $$(tail -1 $(CHECKS)/default_mu/$(2)_$(3).log)"
+
+endef
+
+check-default-mu: eco3-sources
+	$(MAKE) --no-print-directory $(ECO3_ON)-sources
+	mkdir -p $(CHECKS)/default_mu
+	$(foreach channel,$(DEFAULT_MU_CHANNELS),$(call default_mu_run,$(eco3/msd_top_DESIGN),eco3,$(channel)))
+	$(foreach channel,$(DEFAULT_MU_CHANNELS),$(call default_mu_run,$($(ECO3_ON)/msd_top_DESIGN),below,$(channel)))
+	@failed=""; \
+	for channel in $(DEFAULT_MU_CHANNELS); do \
+	    log=$(CHECKS)/default_mu/eco3_$$channel.log; \
+	    { test "$$(tail -1 $$log)" = "BENCH PASS" && ! grep -q "BENCH FAIL" $$log; } || failed="$$failed eco3_$$channel"; \
+	    tail -1 $(CHECKS)/default_mu/below_$$channel.log | grep -q "^BENCH FAIL: [0-9]* wrong symbols" || failed="$$failed below_$$channel"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "DEFAULT MU FAIL:$$failed"; exit 1; fi; \
+	echo "DEFAULT MU PASS: ECO 3 decides every channel, the revision below fails each"
+
 # PATH CLASSES
 # Worst setup slack at SS and worst hold slack at FF of each class of paths
 # (the loop, tile ports, tap broadcast, write bus, SRAM pins, reorder buffer,
