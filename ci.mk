@@ -9,12 +9,15 @@
 # its tile through placement with the floorplan check, the spare check and the
 # early sign-off, and ECO 2's model tests, bench runs and mutants. The 950 MHz
 # tile's own placement, which differs from release 1.0's only in its period,
-# gave its place in the time to base B's.
-.PHONY: ci test-model test-bench test-flow test-grade test-eco test-base
+# gave its place in the time to base B's. ECO 3 adds, on both grades' lines,
+# the model tests and the bench runs on its patched copy, the check of MU's
+# reset value on a channel off the default target, and on base B its own
+# mutants.
+.PHONY: ci test-model test-bench test-flow test-grade test-eco test-base test-eco3
 
 SIGNOFF_CORES := 8
 
-ci: test-model test-sram-models test-bench test-flow test-grade test-eco test-base
+ci: test-model test-sram-models test-bench test-flow test-grade test-eco test-base test-eco3
 
 test-model:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
@@ -50,3 +53,13 @@ test-base:
 	$(MAKE) BASE=b check-eco2-mutants
 	signoff run signoff/b/eco2/msd_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/b/signoff/msd_top-eco2_ci --only lock,design,bench
 
+test-eco3:
+	$(MAKE) BASE=b eco3-sources
+	cd $(BUILD)/b/eco3/src && $(PYTHON) -m unittest discover -s model -p 'test_*.py'
+	$(MAKE) BASE=b check-default-mu
+	$(MAKE) BASE=b check-eco3-mutants
+	signoff run signoff/b/eco3/msd_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/b/signoff/msd_top-eco3_ci --only lock,design,bench
+	$(MAKE) GRADE=950 eco3-sources
+	cd $(BUILD)/950/eco3/src && $(PYTHON) -m unittest discover -s model -p 'test_*.py'
+	$(MAKE) GRADE=950 check-default-mu
+	signoff run signoff/950/eco3/msd_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/950/signoff/msd_top-eco3_ci --only lock,design,bench

@@ -20,7 +20,7 @@ msd_top_GRADE_SETTINGS := flow/top/base_b.tcl
 
 
 PICTURE_DIR := runs/b
-ECO_NAMES := eco2
+ECO_NAMES := eco2 eco3
 BASE_CHECKS := check-spares
 HANDOFF_BASE := B
 HANDOFF_REVISION := 02

@@ -19,3 +19,6 @@ msd_top_GRADE_SETTINGS := flow/top/grade_950.tcl
 PLANNED_SIZE := scripts/planned_size_950.json
 
 PICTURE_DIR := runs/950
+
+# ECO 1 gives the grade revision 02, and ECO 3 sets MU's reset value on it.
+ECO_NAMES := eco1 eco3
