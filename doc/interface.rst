@@ -98,7 +98,7 @@ address   name            type  default     fields
 0x04      CTRL            RW    0x00000001  0 enable, 1 LMS freeze
 0x08      TAP_INIT        RW    0x00000100  9:0 h0, 25:16 h1 (signed)
 0x0C      TARGET          RW    0x00020820  7:0 t0, 15:8 t1 (signed), 18:16 BM shift
-0x10      MU              RW    0x00000010  4:0 LMS step, 0 to 25 (larger reads 25)
+0x10      MU              RW    0x00000013  4:0 LMS step, 0 to 25 (larger reads 25)
 0x14      BLOCKS          RO    0           15:0 blocks started, 31:16 CFG_BLOCK
 0x18      TAPS            RO    0x00000100  9:0 h0, 25:16 h1 of the last started block
 0x1C      SAT_COUNT       RO    0           15:0 tap updates that clipped, see below
@@ -117,23 +117,28 @@ reset, the status reads the last report taken before the reset reached the
 ring domain, until the first report after it.
 
 Three revisions of the register map are built. They differ only in ID and in
-what SAT_COUNT does at its end and under the LMS freeze:
+what SAT_COUNT does at its end and under the LMS freeze. MU resets to 0x13 in
+the builds that the chip takes, revision 03 with ECO 3 at 850 MHz and revision
+02 with ECO 3 at 950 MHz. Every build without ECO 3 resets MU to 0x10, a step
+at which the LMS diverges on a channel a few percent off the default target
+(Galley-MSD implementation plan, LMS tap update). ECO 3 leaves ID as it is, so
+MU's value after a reset tells the two apart.
 
 ========  ==================================  ==========  ==================================  ==========================
 revision  built as                            ID          SAT_COUNT after 0xFFFF clips        SAT_COUNT under CTRL bit 1
 ========  ==================================  ==========  ==================================  ==========================
 01        release 1.0 and the 950 MHz grade   0x4D534401  wraps to 0 and counts on            counts on
-02        ECO 1 on either grade's top,        0x4D534402  holds 0xFFFF until the core reset   counts on
-          and base B
-03        ECO 2 on base B's top               0x4D534403  holds 0xFFFF until the core reset   reads 0, counts again
-                                                                                              from 0 once cleared
+02        ECO 1 on either grade's top, base   0x4D534402  holds 0xFFFF until the core reset   counts on
+          B, and ECO 3 on ECO 1 at 950 MHz
+03        ECO 2 on base B's top, and ECO 3    0x4D534403  holds 0xFFFF until the core reset   reads 0, counts again
+          on ECO 2                                                                            from 0 once cleared
 ========  ==================================  ==========  ==================================  ==========================
 
 In revisions 02 and 03 a SAT_COUNT of 0xFFFF means that at least 65,535
 updates clipped since the core reset (or, in 03, since the LMS freeze was last
 cleared), and software reads it as a clipping alarm. The byte at bits 7:0 of
 ID tells the revisions apart. Every other register, field, port, frame and
-timing is the same in all three.
+timing is the same in all three, but for MU's reset value.
 
 Revision 03 clears the count from the configuration's freeze and not from
 each block's. The core's copy of CTRL bit 1 loads when the handshake delivers

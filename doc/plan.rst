@@ -303,9 +303,33 @@ they arrive. mu and the freeze bit are those of block b's configuration. Because
 every result depends only on block numbers, decisions stay bit-exact against
 the model with adaptation on. SAT_COUNT counts an update when the value before
 sat10 lies outside -512..511 in either tap, so a result of exactly 511 or -512
-does not count, and a frozen block never counts. The loop gain per block is about
-2·E[y^2]/2^mu against a lag of 18 blocks, so a step of 17 or more settles
-without overshoot at the default gain, and 16 can overshoot on a gain error.
+does not count, and a frozen block never counts.
+
+Step size. A tap error of one LSB moves G by about 512·E[y^2]/256, so the
+loop gain per block is g = 2·E[y^2]/2^mu. Block b's gradient comes from taps
+18 blocks old, so a tap error follows x(b) = x(b-1) - g·x(b-18). This loop is
+stable only for g < 2·sin(π/70) = 0.090, and it settles without overshoot only
+for g at most 17^17/18^18 = 0.021. At the default levels E[y^2] =
+(32^2 + 8^2)·5 = 5,440:
+
+====  =====  ==========================================================
+step  g      loop
+====  =====  ==========================================================
+16    0.166  unstable: the taps run away and whole blocks are wrong
+17    0.083  stable, rings for hundreds of blocks, and unstable once the
+             signal is 10% louder (g = 0.100)
+18    0.042  stable, with overshoot
+19    0.021  settles without overshoot
+====  =====  ==========================================================
+
+MU's reset value is therefore 19, the least step that settles without
+overshoot at the default levels. At 19 even a full-scale input (E[y^2] at most
+128^2) keeps g at 0.0625 in the h0 direction, inside the stability bound. The
+rounding leaves a dead zone: rnd(G, mu) is 0 for -2^(mu-1) <= G < 2^(mu-1), so a
+tap stops moving once its error is below about 1/(2g), which is 24 LSB at a
+step of 19 and 48 at 20. Steps of 20 and above therefore stop short of the
+optimum on a post-cursor mismatch. The register table of Galley-MSD interfaces
+lists the builds whose MU still resets to 16.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
@@ -951,6 +975,9 @@ revision  sources                        built by
 02        01 with ``eco/eco1/*.patch``   ECO 1 (``build/eco1/src``) and base
                                          B (``build/b/src``)
 03        02 with ``eco/eco2/*.patch``   ECO 2 (``build/b/eco2/src``)
+03        03 with ``eco/eco3/*.patch``   ECO 3 on base B (``build/b/eco3/src``)
+02        02 with ``eco/eco3/*.patch``   ECO 3 at 950 MHz
+                                         (``build/950/eco3/src``)
 ========  =============================  ===================================
 
 We keep patches rather than a second source tree because ECO 1's patches are
@@ -1116,3 +1143,63 @@ figure             bound                     value
 ``cells_moved``    0                         0
 ``nets_rerouted``  twice the first 75        150
 =================  ========================  ========
+
+ECO 3: MU resets to 19
+----------------------
+
+MU's reset value goes from 16 to 19, the step that LMS tap update derives, in
+the revision that each grade's chip takes: revision 03 on base B at 850 MHz
+and revision 02 at 950 MHz. ID stays as it is, and no other register, port or
+timing changes.
+
+Rule
+~~~~
+
+- The RTL, model and bench changes are patches in ``eco/eco3/``, applied to
+  the copy of the revision below (ECO 2's on base B, ECO 1's at 950 MHz). The
+  copy's cases are generated again from the patched model. The two bench
+  tests that run blocks on the defaults (``ring_reset`` after its reset,
+  ``reset_min`` and ``late_config`` before any write) read cases that carry
+  the step of 19 (``top_ring_reset_mu19``, ``top_workload_mu19``).
+- Only MU bits 1:0 change, in the ring registers (``config_ring``) and in the
+  core's copy (``config_core``). Each takes its old next state ORed with its
+  domain's synchronized reset (``u_ring_reset``, ``u_core_reset``).
+- On base B the fix is metal-only, as ECO 2's: the rectification
+  (``eco/eco3/patch.v``, bound by ``eco/eco3/patch.json``) is synthesized onto
+  the spare mix, mapped onto spares that ECO 2 left free, and laid out by
+  ECO 2's edit, held route and eco stage on revision 03's routed top. The
+  data nets of three of the four registers run on M6 or M7 in revision 03,
+  so the changed nets are routed on M2 to M7, and V7, M8, V8 and M9 stay as
+  in revision 03. No cell is added, removed or moved.
+- At 950 MHz base A has no spares, so the fix is all-layer, as ECO 1's: the
+  changed registers' cones are copied from the patched netlist onto ECO 1's
+  routed top, the new cells go into free sites next to their loads, the
+  gates that fed only the old cones are swept, and V7 to M9 stay.
+
+Estimate and targets
+~~~~~~~~~~~~~~~~~~~~
+
+The bounds are twice the patch reports' estimates, as for ECO 1 and ECO 2.
+
+=================  ========================  ========  ========
+figure             bound                     base B    950 MHz
+=================  ========================  ========  ========
+``cells_added``    0 on base B, else twice   0         16 (8)
+``cells_moved``    0                         0         0
+``nets_rerouted``  twice the estimate        28 (14)   78 (39)
+=================  ========================  ========  ========
+
+The estimate is in parentheses.
+
+Tests
+~~~~~
+
+- ``tests/default_mu_msd_top_tb.sv`` runs the top at its register defaults,
+  with no ring frame, on a channel with a gain of 1.05 and a post-cursor of
+  8, and on one with a gain of 1.0 and a post-cursor of 4. It compares the
+  decisions of blocks 300 to 699 with the symbols sent. ``make
+  check-default-mu`` requires ECO 3's copy to pass and the revision below to
+  fail on wrong symbols, at each grade's period.
+- The patched top bench expects MU to read 0x13 after each reset. Each of
+  five one-line mutants of the changed line fails its ``ring_reset`` test
+  (``make BASE=b check-eco3-mutants``).
