@@ -494,6 +494,32 @@ a constant, and they stay off the scan chains, so the chains, their lengths
 and the test patterns are those of release 1.0. Each manifest names its base
 and revision.
 
+ECO 3: MU resets to 19
+----------------------
+
+ECO 3 sets MU's reset value to 0x13 in the builds that the chip takes (plan,
+ECO 3), so a detector left at its defaults keeps its LMS stable on a channel
+a few percent off the default target. Nothing else that integration sees
+changes: ports, pins, outline, supply grid, clock tree and scan chains are
+those of the revision below, and ID stays as it is.
+
+==============================  ==========================  ==========================
+item                            revision 03 with ECO 3      revision 02 with ECO 3
+                                (base B, 850 MHz)           (950 MHz)
+==============================  ==========================  ==========================
+MU after a reset                0x13                        0x13
+ID (0x00)                       0x4D534403                  0x4D534402
+cells                           revision 03's, with four    revision 02's, with 8
+                                spares rewired              added and 6 removed
+masks                           M1 to M7 and V1 to V6; V7   all layers
+                                and up are revision 03's
+setup at SS, top sign-off       +66.8 ps                    +38.9 ps
+hold at FF, top sign-off        +9.9 ps                     +10.0 ps
+==============================  ==========================  ==========================
+
+Software that must know whether ECO 3 is in reads MU before its first write
+to it. ECO 3's hand-off views are not built yet.
+
 Hand-off views
 --------------
 

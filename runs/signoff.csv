@@ -80,6 +80,20 @@ msd_top-950-eco1,setup_slack_ns,0.03889
 msd_top-950-eco1,synth_cells,18802
 msd_top-950-eco1,timed_endpoints,38604
 msd_top-950-eco1,wire_length_um,915942
+msd_top-950-eco3,bench_symbols_per_tile_cycle,0.889
+msd_top-950-eco3,cell_area_um2,7107.02
+msd_top-950-eco3,core_area_um2,167924
+msd_top-950-eco3,die_area_um2,168052
+msd_top-950-eco3,excepted_endpoints,488
+msd_top-950-eco3,exceptions,18
+msd_top-950-eco3,hold_slack_ns,0.010016
+msd_top-950-eco3,max_delays_ns,1.052
+msd_top-950-eco3,period_ns,1.052
+msd_top-950-eco3,power_mw,224.952
+msd_top-950-eco3,setup_slack_ns,0.038898
+msd_top-950-eco3,synth_cells,18648
+msd_top-950-eco3,timed_endpoints,38604
+msd_top-950-eco3,wire_length_um,916178
 msd_top-b,bench_symbols_per_tile_cycle,0.889
 msd_top-b,cell_area_um2,7166.04
 msd_top-b,core_area_um2,167924
@@ -108,6 +122,20 @@ msd_top-b-eco2,setup_slack_ns,0.067129
 msd_top-b-eco2,synth_cells,18518
 msd_top-b-eco2,timed_endpoints,38604
 msd_top-b-eco2,wire_length_um,900850
+msd_top-b-eco3,bench_symbols_per_tile_cycle,0.889
+msd_top-b-eco3,cell_area_um2,7166.04
+msd_top-b-eco3,core_area_um2,167924
+msd_top-b-eco3,die_area_um2,168052
+msd_top-b-eco3,excepted_endpoints,488
+msd_top-b-eco3,exceptions,18
+msd_top-b-eco3,hold_slack_ns,0.0099
+msd_top-b-eco3,max_delays_ns,1.176
+msd_top-b-eco3,period_ns,1.176
+msd_top-b-eco3,power_mw,208.738
+msd_top-b-eco3,setup_slack_ns,0.066816
+msd_top-b-eco3,synth_cells,18458
+msd_top-b-eco3,timed_endpoints,38604
+msd_top-b-eco3,wire_length_um,901353
 msd_top-eco1,bench_symbols_per_tile_cycle,0.889
 msd_top-eco1,cell_area_um2,6853.88
 msd_top-eco1,core_area_um2,167924

@@ -69,8 +69,8 @@ run  record                          stage       WNS    TNS  hold   overflow  DR
 5    ``20-release-2.0``              sign-off    +72.3  0    +14.8  0         0      2074
 ===  ==============================  ==========  =====  ===  =====  ========  =====  ==========
 
-Base B, top, and ECO 2
-----------------------
+Base B, top, ECO 2 and ECO 3
+----------------------------
 
 ===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
 run  record                          stage       WNS     TNS    hold   overflow  DRC    area um2
@@ -83,6 +83,8 @@ run  record                          stage       WNS     TNS    hold   overflow 
 6    ``19-eco2``                     sign-off    +67.1   0      +9.9   0         0      7166
 7    ``20-release-2.0``, base B      sign-off    +104.7  0      +9.9   0         0      7166
 8    ``20-release-2.0``, ECO 2       sign-off    +67.1   0      +9.9   0         0      7166
+9    ``21-eco3``, ECO 3              final       +43.2   0      +10.2  \-        0      \-
+10   ``21-eco3``, ECO 3              sign-off    +66.8   0      +9.9   0         0      7166
 ===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
 
 950 MHz grade, tile
@@ -120,6 +122,8 @@ run  record                          stage       WNS     TNS    hold   overflow 
 12   ``17-release-1.2``, ECO 1       sign-off    +38.9   0      +10.0  0         0      7107
 13   ``20-release-2.0``              sign-off    +155.8  0      +10.0  0         0      7105
 14   ``20-release-2.0``, ECO 1       sign-off    +38.9   0      +10.0  0         0      7107
+15   ``21-eco3``, ECO 3              final       +21.6   0      +10.3  0         0      \-
+16   ``21-eco3``, ECO 3              sign-off    +38.9   0      +10.0  0         0      7107
 ===  ==============================  ==========  ======  =====  =====  ========  =====  ==========
 
 Run 1 of each level (stage ``release``) is release 1.0's signed-off layout

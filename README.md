@@ -15,9 +15,14 @@ GRADE=950`). Revision 02 of the register map (SAT_COUNT saturates, ID reads
 `eco/eco1/`). Base B (`make BASE=b`) is the 850 MHz design with revision 02
 in its RTL, laid out again with spare cells at both levels, and revision 03
 (SAT_COUNT reads 0 while the LMS freeze is set, ID reads 0x4D534403) is
-built on it as ECO 2, a metal-only change (`eco/eco2/`). The chip's next base
-tape-out should take base B with revision 03 at 850 MHz; the 950 MHz grade
-stays on base A (releases 1.x) with revision 02.
+built on it as ECO 2, a metal-only change (`eco/eco2/`). ECO 3 sets MU's reset
+value to 19, where the LMS settles without overshoot (`eco/eco3/`): on
+revision 03 as a metal-only change on base B's spares, and on the 950 MHz
+grade's revision 02 as an all-layer change. The chip's next base tape-out
+should take base B with revision 03 and ECO 3 at 850 MHz; the 950 MHz grade
+stays on base A (releases 1.x) with revision 02 and ECO 3. Every build
+without ECO 3 resets MU to 16, a step at which the LMS diverges on a channel
+a few percent off the default target.
 
 ![msd_top floorplan: 16 tiles with their overlap SRAMs, regions W and S, pins](runs/msd_top_floorplan.png)
 
@@ -167,6 +172,29 @@ ECO 2's own figures (`signoff/b/eco2/msd_top.toml`, frozen check and goals):
 ECO 2 is metal-only: the frozen check holds every cell and every base layer
 as in base B. `runs/b/eco2_spares_used.png` shows the spares that it used.
 
+## Targets and results: ECO 3, MU resets to 19
+
+ECO 3 sets MU's reset value to 19 on revision 03's routed top (base B, by
+metal and vias on the spares) and on the 950 MHz grade's revision 02 (by new
+cells in free sites). Figures come from the working build at commit
+`2f369aa` (`runs/21-eco3.rst`), whose build folder was rebuilt from
+empty folders; the top's figures rest on the tile's views and on the SRAMs'
+typical-only views, so they are estimates.
+
+| target | specification or plan | base B, `msd_top-b-eco3` | 950 MHz, `msd_top-950-eco3` | run |
+|---|---|---|---|---|
+| LMS at the register defaults | decides a channel off the default target | blocks 300 to 699 without error at a gain of 1.05 with a post-cursor of 8, and at 1.0 with 4; the revision below fails with 151,806 and 151,024 wrong symbols | the same | `make check-default-mu` |
+| core clock at SS | setup slack at least 0 | +66.8 ps (revision 03: +67.1 ps); flat +57.9 ps | +38.9 ps (revision 02: +38.9 ps); flat +37.4 ps | `runs/21-eco3.rst` |
+| hold at FF | at least 0 | +9.9 ps; flat +9.9 ps | +10.0 ps; flat +10.0 ps | same |
+| cells added, moved | 0 on base B; twice the estimate at 950 MHz | 0, 0 | 8 of at most 16, 0 | frozen check, goals |
+| nets rerouted | twice the estimate | 14 of at most 28 | 45 of at most 78 | same |
+| frozen | ports, pins, pin order, outline, placement, clock tree; base layers on base B | no change; V7 to M9 as in revision 03 | no change but the 6 swept cells; V7 to M9 as in revision 02 | frozen check |
+| spares used | free ones | 4 OR2x2, 41 to 73 um from their targets | none on base A | patch report |
+| own mutants | each fails its bench | 5 of 5 killed | the same RTL line | `make BASE=b check-eco3-mutants` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | `runs/21-eco3.rst` |
+
+![ECO 3's spares on revision 03's top](runs/b/eco3_spares_used.png)
+
 ## Status
 
 ### Release 1.0, 850 MHz
@@ -209,6 +237,10 @@ Closed:
 
 Open:
 
+- MU resets to 16 in this build, a step at which the LMS diverges on a channel
+  a few percent off the default target (`doc/plan.rst`, LMS tap update). The
+  build keeps that value so that it rebuilds with its recorded figures; ECO 3
+  mends it in the builds that the chip takes.
 - Nothing is listed in `signoff/pending`.
 - Weak points: the top's figures rest on the tile's views and on the SRAMs'
   typical-only views, and the sign-off drc samples windows of the top. The
@@ -248,6 +280,10 @@ Closed:
 
 Open:
 
+- MU resets to 16 in this build, a step at which the LMS diverges on a channel
+  a few percent off the default target (`doc/plan.rst`, LMS tap update). The
+  build keeps that value so that it rebuilds with its recorded figures; ECO 3
+  mends it on the grade's revision 02.
 - Nothing is listed in `signoff/pending`.
 - In the release run of 2.0, `signoff run --release` at `msd_top-950` and
   `msd_top-950-eco1` is not made yet: the nine release runs take about four
@@ -292,6 +328,10 @@ Closed:
 
 Open:
 
+- MU resets to 16 in this build, a step at which the LMS diverges on a channel
+  a few percent off the default target (`doc/plan.rst`, LMS tap update). The
+  build keeps that value so that it rebuilds with its recorded figures; ECO 3
+  mends it in the builds that the chip takes.
 - The grade's `--release` run at `msd_top-950-eco1` in the release run of
   2.0, as for the grade above.
 - At 950 MHz the revision's LEF view is not byte-equal to the release's: its
@@ -326,6 +366,10 @@ Closed:
 
 Open:
 
+- MU resets to 16 in this build, a step at which the LMS diverges on a channel
+  a few percent off the default target (`doc/plan.rst`, LMS tap update). The
+  build keeps that value so that it rebuilds with its recorded figures; ECO 3
+  mends it in the builds that the chip takes.
 - The release run of 2.0 is made but for two of its nine `--release`
   runs, the 950 MHz grade's top and ECO top (`runs/20-release-2.0.rst`).
 - Weak points (design review S2, S4, S5, S7, S17): the mix's two AND2 a
@@ -355,12 +399,50 @@ Closed:
 
 Open:
 
+- MU resets to 16 in this build, a step at which the LMS diverges on a channel
+  a few percent off the default target (`doc/plan.rst`, LMS tap update). The
+  build keeps that value so that it rebuilds with its recorded figures; ECO 3
+  mends it in the builds that the chip takes.
 - The release run of 2.0's last two `--release` runs, as for base B above.
 - Weak points: the ECO's count logic is the top's worst setup path at SS
   (+67.1 ps against base B's +104.7 ps); the nearest free AND2 left for a
   further fix of the count is 65 um away; the simulations have no metastable
   synchronizer, and the 23-cycle bound was not reached in them; the same
   estimates as the releases.
+
+### ECO 3, MU resets to 19
+
+ECO 3 is signed off at both grades in the working build: SIGNOFF PASS at
+`msd_top-b-eco3` and `msd_top-950-eco3`, the project's checks on each
+revised top (CHECKS PASS) and `make check-default-mu` (`runs/21-eco3.rst`).
+
+Closed:
+
+- The plan's LMS tap update derives the step: the 18-block lag makes the
+  loop stable only for a gain below 0.090 and free of overshoot only up to
+  0.021, so 19 is the least step without overshoot at the default levels.
+- The RTL, model, cases and the top bench's MU_DEFAULT follow the new value in
+  the patched copies of the revisions that the chip takes; earlier builds keep
+  16 so that they rebuild with their recorded figures.
+- On base B the fix is metal-only: four free OR2 spares, 14 nets routed again
+  on M2 to M7 with every other wire held, and no cell added, removed or moved.
+  At 950 MHz 8 cells are added and 6 swept.
+- `tests/default_mu_msd_top_tb.sv` fails on the revision below and passes on
+  ECO 3 at both periods, and `make check-default-mu` requires both; five
+  mutants of the changed line are killed.
+
+Open:
+
+- ECO 3's hand-off views and Liberty arcs were not built: they need each
+  base's top sign-off run in the same build folder, which was not made.
+- `signoff run --release` at `msd_top-b-eco3` and `msd_top-950-eco3` is not
+  made yet.
+- Weak points: revision 03 with ECO 3 needs new masks for M1 to M7 and V1 to
+  V6, against M1 to M5 and V1 to V4 for ECO 2, because three of the four MU
+  data nets run on M6 or M7; the four spares stand 41 to 73 um from their
+  targets; at a step of 19 a tap error below about 24 LSB is left
+  uncorrected (the rounding's dead zone); ID does not change, so software
+  tells ECO 3 apart only by MU's value after a reset.
 
 ## Layout
 
@@ -375,7 +457,8 @@ and both grades share that floorplan. The routed layouts of release 1.0 are in
 `runs/msd_tile_placed.png` and `runs/msd_top_placed.png`, and the grade's
 routed layouts in `runs/950/`. Base B's spare clusters are drawn in
 `runs/b/msd_tile_spares.png` and `runs/b/msd_top_spares.png`, and the spares
-that ECO 2 used in `runs/b/eco2_spares_used.png`.
+that ECO 2 and ECO 3 used in `runs/b/eco2_spares_used.png` and
+`runs/b/eco3_spares_used.png`.
 
 ## Use
 
@@ -386,7 +469,7 @@ OpenROAD, KLayout, Verilator and Python 3 with NumPy.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, benches and mutants, release 1.0's tile through placement with its equivalence proof, floorplan check and early sign-off, the 950 MHz grade's lock and design checks, ECO 1's model tests, bench runs, own mutants and lock and design checks on its patched copy, and base B's source proof, lock and design checks, tile through placement with the floorplan, spare and early checks, and ECO 2's model tests, mutants and bench runs; the 950 MHz tile is no longer placed in it |
+| `make ci` | the test command: model tests, benches and mutants, release 1.0's tile through placement with its equivalence proof, floorplan check and early sign-off, the 950 MHz grade's lock and design checks, ECO 1's model tests, bench runs, own mutants and lock and design checks on its patched copy, and base B's source proof, lock and design checks, tile through placement with the floorplan, spare and early checks, and ECO 2's model tests, mutants and bench runs, and ECO 3's model tests and bench runs on both grades' lines, its MU check at each grade's period and its mutants; the 950 MHz tile is no longer placed in it |
 | `make gds-msd_tile abstract-msd_tile` | the tile from RTL to GDS and its views for the top |
 | `make gds-msd_top` | the top from RTL to GDS, with the tile's views |
 | `make checks` | the project's own checks (reset, scan shift, targets, flat timing, port-register clocks) |
@@ -403,6 +486,10 @@ OpenROAD, KLayout, Verilator and Python 3 with NumPy.
 | `make BASE=b eco2` | ECO 2: the patched copy, its synthesis, the patch on the spares, the edit, the held route and the layout stage on base B's top, to GDS in `build/b/eco2/msd_top/` |
 | `make BASE=b check-eco2-mutants` | eight one-line mutants of ECO 2's changed lines (`eco/eco2/tests/mutants.toml`) |
 | `make BASE=b signoff-eco2`, `checks-eco2`, `handoff-eco2`, `check-arcs-eco2` | ECO 2's sign-off run, the project's checks, hand-off views and Liberty arcs on revision 03 (`build/b/eco2/rev03/`) |
+| `make BASE=b eco3`, `make GRADE=950 eco3` | ECO 3 on revision 03's routed top (spares, as ECO 2) or on the 950 MHz grade's revision 02 (cones, as ECO 1), to GDS in `build/b/eco3/msd_top/` or `build/950/eco3/msd_top/` |
+| `make BASE=b check-default-mu`, `make GRADE=950 check-default-mu` | the top at its register defaults on channels off the default target (`tests/default_mu_msd_top_tb.sv`): ECO 3's copy must decide blocks 300 to 699 right and the revision below must fail |
+| `make BASE=b check-eco3-mutants` | five one-line mutants of ECO 3's changed line (`eco/eco3/tests/mutants.toml`) |
+| `make signoff-eco3`, `checks-eco3` with `BASE=b` or `GRADE=950` | ECO 3's sign-off run, and the project's checks on its view (`build/b/eco3/view/`, `build/950/eco3/view/`) with the MU check |
 | `make GRADE=950 path-classes` | the worst setup and hold of each class of paths in the tile, the top and the flat view; `CLASS_LAYOUTS=build` times release 1.0's layouts with the grade's constraints |
 
 `.ci/run` runs `make ci` in a new, empty build folder. A clean-clone trial of
@@ -448,6 +535,8 @@ the outline, pins, supply, clocks, resets, scan and the ring for integration.
   stages, benches, mutants and make rules; `scripts/eco_spares.py` maps the
   patch onto the spares and `flow/eco_route.tcl` routes the changed nets
   with every other wire held
+- `eco/eco3/`: ECO 3's patches, rectification and binding, mutants and make
+  rules, which run ECO 2's or ECO 1's scripts on the revision below
 - `flow/base_b.mk`, `flow/spares.tcl`, `flow/spare_mix.tcl`: base B and its
   spare plan
 - `runs/`: one record per run that decided something, and the run table
