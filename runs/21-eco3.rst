@@ -150,10 +150,27 @@ Tests
 - The patched copy's 19 model tests pass once its cases are generated again;
   with the copied cases, six of them differ from the patched model.
 
+Release runs
+------------
+
+With the checkout at commit ``e97cd3d``, ``git status`` clean and
+``signoff/pending`` empty, ``signoff run --release`` ran at both
+configurations, one at a time with 8 threads, on the same build:
+
+.. code-block:: text
+
+   SIGNOFF PASS msd_top-b-eco3: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS msd_top-950-eco3: 31 passed; not applicable: antenna, rebuilt, faults
+
+They took 41 and 41 minutes. Each report says ``release: true``, its
+record check passed against ``runs/signoff.csv``, and every check's status,
+every item and every figure but run times equal the working build's report
+(403 and 406 items compared; the record check and the bench's
+run times are left out).
+
 Not checked
 -----------
 
 The hand-off views of ECO 3 were not built: they need each base's top
-sign-off run, which this build folder does not hold. No ``--release`` run of
-either ECO 3 configuration was made. The simulations have no metastable
+sign-off run, which this build folder does not hold. The simulations have no metastable
 synchronizer.

@@ -191,7 +191,7 @@ typical-only views, so they are estimates.
 | frozen | ports, pins, pin order, outline, placement, clock tree; base layers on base B | no change; V7 to M9 as in revision 03 | no change but the 6 swept cells; V7 to M9 as in revision 02 | frozen check |
 | spares used | free ones | 4 OR2x2, 41 to 73 um from their targets | none on base A | patch report |
 | own mutants | each fails its bench | 5 of 5 killed | the same RTL line | `make BASE=b check-eco3-mutants` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) | `runs/21-eco3.rst` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks); SIGNOFF PASS under `--release` (31 checks), nothing open | SIGNOFF PASS (30 checks); SIGNOFF PASS under `--release` (31 checks), nothing open | `runs/21-eco3.rst` |
 
 ![ECO 3's spares on revision 03's top](runs/b/eco3_spares_used.png)
 
@@ -414,7 +414,9 @@ Open:
 
 ECO 3 is signed off at both grades in the working build: SIGNOFF PASS at
 `msd_top-b-eco3` and `msd_top-950-eco3`, the project's checks on each
-revised top (CHECKS PASS) and `make check-default-mu` (`runs/21-eco3.rst`).
+revised top (CHECKS PASS) and `make check-default-mu`, and SIGNOFF PASS
+under `--release` at both with nothing open, at commit `e97cd3d`
+(`runs/21-eco3.rst`).
 
 Closed:
 
@@ -435,8 +437,6 @@ Open:
 
 - ECO 3's hand-off views and Liberty arcs were not built: they need each
   base's top sign-off run in the same build folder, which was not made.
-- `signoff run --release` at `msd_top-b-eco3` and `msd_top-950-eco3` is not
-  made yet.
 - Weak points: revision 03 with ECO 3 needs new masks for M1 to M7 and V1 to
   V6, against M1 to M5 and V1 to V4 for ECO 2, because three of the four MU
   data nets run on M6 or M7; the four spares stand 41 to 73 um from their
