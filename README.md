@@ -493,9 +493,8 @@ OpenROAD, KLayout, Verilator and Python 3 with NumPy.
 | `make GRADE=950 path-classes` | the worst setup and hold of each class of paths in the tile, the top and the flat view; `CLASS_LAYOUTS=build` times release 1.0's layouts with the grade's constraints |
 
 `.ci/run` runs `make ci` in a new, empty build folder. A clean-clone trial of
-commit `9ab795c` with an empty HOME passed in 25.4 minutes, with a sign-off
-run going beside it; the 950 MHz tile's placement left the landing check to
-make room for base B's.
+commit `d7af8cf` with an empty HOME passed in 30.5 minutes, of which ECO 3's
+tests take about 6.
 
 `build/` is a link to a folder under `/var/cache`, made by hand. Every stage
 saves its database and runs again only when the content of its inputs
